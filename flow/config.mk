@@ -83,16 +83,12 @@ export PRE_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Drive the three clock gates as one cluster from the root, so that the gated trees start
-# about one buffer down, as the free register tree does, and need no delay chain against it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-	-macro_clustering_size 4 -macro_clustering_max_diameter 250
-
 # Re-read the constraints on the built tree, so that port budgets follow it, then repair timing.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
-# Repair hold to 10 ps, which the SRAM pins and the extracted fast corner need.
+# Repair hold with 10 ps to spare for the extracted parasitics and the port budgets' reference register,
+# which sign-off picks again. The SRAM inputs' 50 ps of hold comes from their Liberty, not from this margin.
 export HOLD_SLACK_MARGIN = 10
 
 # Final report

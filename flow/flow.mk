@@ -39,27 +39,34 @@ cts: memories
 	$(FLOW_MAKE) do-cts
 
 # Global route alone, for judging congestion and timing before detailed routing
+# A second repair reads the committed SDC afresh, so that port budgets count from the
+# mean arrival on the routed estimate, as sign-off counts them.
+FLOW_GLOBAL_ROUTE = $(FLOW_MAKE) do-grt && \
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+
 grt: memories
 	$(call FLOW_STAGE_INPUT,4_cts.odb,cts)
-	$(FLOW_MAKE) do-grt
+	$(FLOW_GLOBAL_ROUTE)
 
 # Detailed route and fill from the global route
-FLOW_DETAILED_ROUTE = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FLOW_DETAILED_ROUTE = $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 droute: memories
 	$(call FLOW_STAGE_INPUT,5_1_grt.odb,grt)
-	$(FLOW_MAKE) $(FLOW_DETAILED_ROUTE)
+	$(FLOW_DETAILED_ROUTE)
 
 route: memories
 	$(call FLOW_STAGE_INPUT,4_cts.odb,cts)
-	$(FLOW_MAKE) do-grt
-	$(FLOW_MAKE) $(FLOW_DETAILED_ROUTE)
+	$(FLOW_GLOBAL_ROUTE)
+	$(FLOW_DETAILED_ROUTE)
 
 # Final report, netlist and GDS
+# The stream leaves the block pins on their pin datatype only; copy them onto the drawn metal.
 final: memories
 	$(call FLOW_STAGE_INPUT,5_route.odb,route)
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds
 
 # Fail if the synthesized netlist instantiates a withdrawn or unlisted memory
 check-withdrawn: synth
@@ -82,11 +89,14 @@ test-check-withdrawn: memories
 outline-report: synth
 	$(FLOW_MAKE) run RUN_SCRIPT=flow/outline_report.tcl RUN_LOG_NAME_STEM=outline_report
 
-# Timing, cells and area of a saved stage, read as sign-off reads them (STAGE=3_place, 4_cts, 5_1_grt, 6_final)
+# Timing, cells and area of a saved stage, read as sign-off reads them (STAGE=3_place, 4_cts, 5_1_grt, 6_final;
+# REPORT_SDC=constraints/shift.sdc, for instance, times one sign-off mode in place of the flow's SDC)
 STAGE ?= 3_place
+REPORT_SDC ?=
 stage-report: memories
 	$(call FLOW_STAGE_INPUT,$(STAGE).odb,the stage)
-	$(FLOW_MAKE) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_$(STAGE) REPORT_STAGE=$(STAGE)
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_$(STAGE)$(if $(REPORT_SDC),_$(basename $(notdir $(REPORT_SDC)))) \
+		REPORT_STAGE=$(STAGE) REPORT_SDC=$(REPORT_SDC)
 
 # Hand-off views: abstract, timing model and parasitics of each corner, netlist, GDS and constraints
 VIEWS_DIR = build/views

@@ -1,6 +1,7 @@
 # Timing repair on the built tree
 
 set block [ord::get_db_block]
+source flow/register_cones.tcl
 
 # Find the leaf nets of the tree below a net
 # Follow the tree's buffers down; a leaf net drives register clock pins.
@@ -53,46 +54,6 @@ proc driving_buffer {net} {
     return [$driver getInst]
 }
 
-# Find the registers a few gates before the macro's inputs and after its outputs
-proc cone_registers {sram} {
-    set found {}
-    set seen [dict create]
-    foreach iterm [$sram getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set backward [$iterm isInputSignal]
-        set pending [list $net]
-        for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
-            set next {}
-            foreach net $pending {
-                if {[dict exists $seen $backward,[$net getName]]} {
-                    continue
-                }
-                dict set seen $backward,[$net getName] 1
-                foreach other [$net getITerms] {
-                    set inst [$other getInst]
-                    if {$inst eq $sram || ($backward ? ![$other isOutputSignal] : ![$other isInputSignal])} {
-                        continue
-                    }
-                    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-                        lappend found "[$inst getName]/CLK"
-                        continue
-                    }
-                    foreach pin [$inst getITerms] {
-                        if {($backward ? [$pin isInputSignal] : [$pin isOutputSignal]) && [$pin getNet] ne "NULL"} {
-                            lappend next [$pin getNet]
-                        }
-                    }
-                }
-            }
-            set pending $next
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # Average the late clock arrival over pins
 proc mean_arrival {pins} {
     set sum 0.0
@@ -139,7 +100,7 @@ foreach entry $::sram_clock_pins {
     }
 
     # Take the registers that feed and capture the macro as the target
-    set targets [cone_registers $sram]
+    set targets [lmap register [macro_registers $sram] {set register "$register/CLK"}]
     if {[llength $targets] == 0} {
         utl::error FLW 402 "no register feeds or captures $inst_name"
     }
@@ -200,6 +161,125 @@ foreach hookup $hookups {
     puts [format "post cts: %s clk by %s from %s (leaf %.1f um away), %+.1f ps against its %d registers" \
         $inst_name [$buffer getName] [[lindex $feeds $level] getName] $distance $late($inst_name,$level) \
         [llength $targets]]
+}
+
+# Offsets of register clock pins from the registers' mean arrival, in ps, at each corner
+# Arrivals are midway between early and late, as the port budgets take them.
+source /opt/signoff/sdc.tcl
+proc clock_offsets {pins} {
+    set found {}
+    foreach corner $::env(CORNERS) {
+        set mean [mean_clock_arrival clk $corner]
+        foreach pin $pins {
+            set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+            lappend found [expr {[dict get $times clk $corner] * 1e12 - $mean}]
+        }
+    }
+    return $found
+}
+
+proc worst_offset {pins} {
+    return [tcl::mathfunc::max {*}[lmap offset [clock_offsets $pins] {expr {abs($offset)}}]]
+}
+
+# Bring the IQ and sync port registers to the mean arrival
+# Sign-off holds registers on port paths within 30 ps of the registers' mean clock arrival. Those at
+# the die's far edges sit on late leaves, so each such group on a leaf gets a buffer of its own,
+# fed from one, two or three levels above the leaf, whichever lands nearest the mean.
+estimate_parasitics -placement
+set groups [dict create]
+foreach register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*]] {
+    set clock_net [[[$block findInst $register] findITerm CLK] getNet]
+    if {[driving_buffer $clock_net] ne "NULL"} {
+        dict lappend groups [$clock_net getName] $register
+    }
+}
+set moves {}
+dict for {leaf registers} $groups {
+    set pins [lmap register [lsort -unique $registers] {set register "$register/CLK"}]
+    set before [worst_offset $pins]
+    if {$before <= 15.0} {
+        continue
+    }
+
+    # List the feeding nets above the leaf
+    set feeds {}
+    set net [$block findNet $leaf]
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [driving_buffer $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend feeds $net
+    }
+
+    # Place a buffer at the group's centre and move its registers onto it
+    set x 0
+    set y 0
+    foreach register [lsort -unique $registers] {
+        set box [[$block findInst $register] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength [lsort -unique $registers]]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_port_$index"]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block "clknet_port_$index"]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach register [lsort -unique $registers] {
+        set pin [[$block findInst $register] findITerm CLK]
+        $pin disconnect
+        $pin connect $group_net
+    }
+    lappend moves [list $leaf $buffer $pins $feeds $before]
+    incr index
+}
+
+# Time each feeding level
+for {set level 0} {$level < 3} {incr level} {
+    foreach move $moves {
+        lassign $move leaf buffer pins feeds
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+    }
+    estimate_parasitics -placement
+    foreach move $moves {
+        lassign $move leaf buffer pins feeds
+        set worst([$buffer getName],$level) [worst_offset $pins]
+    }
+}
+
+# Keep the best level, or the leaf where no level gains 5 ps
+foreach move $moves {
+    lassign $move leaf buffer pins feeds before
+    set name [$buffer getName]
+    set best 0
+    for {set level 1} {$level < min(3, [llength $feeds])} {incr level} {
+        if {$worst($name,$level) < $worst($name,$best)} {
+            set best $level
+        }
+    }
+    if {$worst($name,$best) > $before - 5.0} {
+        foreach pin $pins {
+            set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+            $iterm disconnect
+            $iterm connect [$block findNet $leaf]
+        }
+        set group_net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $group_net
+        puts [format "post cts: %d port registers stay on %s, %.1f ps from the mean" [llength $pins] $leaf $before]
+        continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $feeds $best]
+    puts [format "post cts: %d port registers from %s to %s fed by %s, %.1f ps from the mean, %.1f before" \
+        [llength $pins] $leaf $name [[lindex $feeds $best] getName] $worst($name,$best) $before]
 }
 
 # Re-read the constraints with propagated clocks and port budgets from the tree

@@ -14,31 +14,46 @@ set block [ord::get_db_block]
 source flow/register_cones.tcl
 puts "stage report: $stage"
 
-# Read the constraints as sign-off does
-# Clocks propagate once the tree is built, and the port budgets then follow its mean arrival.
-set_wire_rc -clock -layer M5
-set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
-source $::env(FLOW_SDC_FILE)
-
 # Estimate or extract parasitics for the stage
+set_wire_rc -clock -layer M5
 set extracted_dir $::env(OBJECTS_DIR)/stage_report
 if {[string index $stage 0] >= 5 && ![string match 5_1_* $stage]} {
     file mkdir $extracted_dir
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $extracted_dir/$stage.spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $extracted_dir/$stage.spef
-    }
     set parasitics "extracted, each corner"
 } elseif {[string match 5_1_* $stage] && [grt::have_routes]} {
-    estimate_parasitics -global_routing
     set parasitics "global route"
 } else {
-    estimate_parasitics -placement
     set parasitics "placement"
 }
+proc load_parasitics {parasitics spef} {
+    switch $parasitics {
+        "global route" { estimate_parasitics -global_routing }
+        "placement" { estimate_parasitics -placement }
+        default {
+            foreach corner $::env(CORNERS) {
+                read_spef -corner $corner $spef
+            }
+        }
+    }
+}
+load_parasitics $parasitics $extracted_dir/$stage.spef
 puts "stage report: parasitics from $parasitics"
+
+# Read the constraints as sign-off does
+# Parasitics come first, so that the mean arrival counts the wires, and again after the
+# SDC's loads. Clocks propagate once the tree is built, and the port budgets then follow
+# its mean arrival. A sign-off mode's SDC can stand in for the flow's (REPORT_SDC).
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+set sdc_file [expr {[info exists ::env(REPORT_SDC)] && $::env(REPORT_SDC) ne "" ? $::env(REPORT_SDC) : $::env(FLOW_SDC_FILE)}]
+source $sdc_file
+puts "stage report: constraints from $sdc_file"
+load_parasitics $parasitics $extracted_dir/$stage.spef
+if {[array exists ::clock_arrival::chosen]} {
+    puts "stage report: port budgets count from [join [array names ::clock_arrival::chosen] {, }]"
+}
 
 # Count cells and area
 set cells 0

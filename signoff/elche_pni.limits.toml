@@ -85,3 +85,8 @@ max = 2560
 [[goal]]
 figure = "bench_underflows"
 max = 0
+
+# Outline at RTL freeze: the 2:1 die at 56% starting utilization, 222.48 x 111.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 24749
