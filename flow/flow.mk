@@ -15,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: memories synth floorplan place cts grt route droute final stage-report views picture check-withdrawn test-check-withdrawn outline-report
+.PHONY: memories synth floorplan place cts grt route droute final stage-report drop views views-bad picture check-withdrawn test-check-withdrawn outline-report
 
 memories: $(MEMORY_DIR)/macros.mk
 
@@ -98,22 +98,107 @@ stage-report: memories
 	$(FLOW_MAKE) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_$(STAGE)$(if $(REPORT_SDC),_$(basename $(notdir $(REPORT_SDC)))) \
 		REPORT_STAGE=$(STAGE) REPORT_SDC=$(REPORT_SDC)
 
-# Hand-off views: abstract, timing model and parasitics of each corner, netlist, GDS and constraints
+# Static drop of a saved stage at the bump feed (DROP_STAGE=3_place, 5_1_grt, 6_final)
+DROP_STAGE ?= 3_place
+DROP_ACTIVITY ?= 0.1
+DROP_NETS ?= VDD VSS
+DROP_IDEAL ?=
+DROP_TAG ?=
+DROP_REGRID ?= 0
+drop: memories
+	$(call FLOW_STAGE_INPUT,$(DROP_STAGE).odb,the stage)
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/drop.tcl RUN_LOG_NAME_STEM=drop_$(DROP_STAGE) \
+		DROP_ODB=$(abspath $(FLOW_RESULTS)/$(DROP_STAGE).odb) DROP_DIR=$(abspath $(FLOW_WORK)/drop/$(DROP_STAGE)$(DROP_TAG)) \
+		DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_IDEAL="$(DROP_IDEAL)" DROP_NETS="$(DROP_NETS)" DROP_REGRID=$(DROP_REGRID) CORNERS=slow
+
+# Hand-off views of the final database, each read back by the tool that takes it
 VIEWS_DIR = build/views
-VIEW_CORNERS = slow fast
+VIEWS_WORK = $(VIEWS_DIR)_work
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEWS_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+
+# One OpenROAD session on the views in folder $(1), with work files in $(2)
+# The platform has a typical library set that the flow leaves unnamed; name it for the views.
+VIEWS_SESSION = $(FLOW_MAKE) LOG_DIR=$(abspath $(2))/logs \
+	VIEWS_DIR=$(abspath $(1)) VIEWS_WORK=$(abspath $(2)) VIEWS_COMMIT=$(VIEWS_COMMIT) \
+	'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
+VIEWS_RUN = $(call VIEWS_SESSION,$(VIEWS_DIR),$(VIEWS_WORK))
+
+# The func mode holds scan_en low, so the timing model has no arcs on the scan ports.
+VIEW_MODEL_UNTIMED = scan_*
+
+VIEW_FILES = elche_pni.odb elche_pni.def elche_pni.gds elche_pni.v elche_pni_power.v elche_pni.lef \
+	$(foreach corner,$(VIEW_CORNERS),elche_pni_$(corner).lib elche_pni_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),elche_pni_$(mode).sdc) memories MANIFEST.txt
 
 views: memories
 	$(call FLOW_STAGE_INPUT,6_final.odb,final)
-	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/elche_pni_model.sdc
-	for corner in $(VIEW_CORNERS); do \
-		$(FLOW_MAKE) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
-	done
+	@echo "views: from $(FLOW_RESULTS)/6_final.odb into $(VIEWS_DIR), commit $(VIEWS_COMMIT)"
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cd $(VIEWS_DIR) && rm -rf $(VIEW_FILES)
+	@date +%s > $(VIEWS_WORK)/start.txt
+
+	@echo "views: database, DEF, netlist, GDS and memory set-up as the flow wrote them"
+	cp $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/elche_pni.odb
+	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/elche_pni.def
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/elche_pni.v
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/elche_pni.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	@ls -l $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/memories
+	cp flow/memories.tcl $(MEMORY_DIR)/allowed_masters.txt $(MEMORY_DIR)/withdrawn_masters.txt $(VIEWS_DIR)/memories/
+	for master in $$(cat $(MEMORY_DIR)/allowed_masters.txt); do \
+		cp $(FLOW_HOME)/platforms/asap7/lef/$$master.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$master.lib \
+			$(VIEWS_DIR)/memories/ || exit 1; \
+	done
+
+	@echo "views: timing model and parasitics, one corner a session"
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_WORK)/model.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEWS_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEW_CORNER=$$corner || exit 1; \
+	done
+
+	@echo "views: abstract and power-aware netlist"
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+
+	@echo "views: stand-alone constraints of each mode"
+	for mode in $(VIEW_MODES); do \
+		$(VIEWS_RUN) RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc || exit 1; \
+	done
+
+	@echo "views: read every view back"
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_layout.tcl RUN_LOG_NAME_STEM=check_layout
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_model.tcl RUN_LOG_NAME_STEM=check_model \
+		CORNERS="$(VIEW_CORNERS)" VIEW_MODEL_UNTIMED="$(VIEW_MODEL_UNTIMED)"
+	for mode in $(VIEW_MODES); do \
+		$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_timing.tcl RUN_LOG_NAME_STEM=check_timing_$$mode \
+			CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode || exit 1; \
+	done
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_power.tcl RUN_LOG_NAME_STEM=check_power
+	$(PYTHON_EXE) flow/views_check_gds.py $(VIEWS_DIR)
+
+	@echo "views: manifest"
+	tclsh flow/views_manifest.tcl $(VIEWS_DIR) $(FLOW_RESULTS)/6_final.odb $(VIEWS_COMMIT)
+	@echo "views: PASS, every view read back, in $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start.txt) )) s"
+
+# Show that the read-back refuses a truncated timing model
+VIEWS_BAD = $(VIEWS_WORK)/bad
+views-bad:
+	@test -f $(VIEWS_DIR)/elche_pni_slow.lib || { echo "views-bad: no timing model in $(VIEWS_DIR), run make views first"; exit 1; }
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@cp $(VIEWS_DIR)/elche_pni.lef $(VIEWS_DIR)/elche_pni_typical.lib $(VIEWS_DIR)/elche_pni_fast.lib $(VIEWS_BAD)/
+	@echo "views-bad: the slow model cut after half its lines"
+	@lines=$$(wc -l < $(VIEWS_DIR)/elche_pni_slow.lib); \
+		head -n $$((lines / 2)) $(VIEWS_DIR)/elche_pni_slow.lib > $(VIEWS_BAD)/elche_pni_slow.lib
+	@{ $(call VIEWS_SESSION,$(VIEWS_BAD),$(VIEWS_BAD)) RUN_SCRIPT=flow/views_check_model.tcl RUN_LOG_NAME_STEM=check_model \
+		CORNERS="$(VIEW_CORNERS)" VIEW_MODEL_UNTIMED="$(VIEW_MODEL_UNTIMED)"; echo $$? > $(VIEWS_BAD)/status; }
+	@if [ "$$(cat $(VIEWS_BAD)/status)" -ne 0 ] && grep -q "elche_pni_slow.lib" $(VIEWS_BAD)/logs/check_model.log \
+		&& ! grep -q "^views: model read back" $(VIEWS_BAD)/logs/check_model.log; then \
+		echo "views-bad: PASS, the truncated model was refused"; \
+	else \
+		echo "views-bad: FAIL, the truncated model was not refused"; exit 1; \
+	fi
 
 # Layout pictures from the placed and the routed design
 PICTURE_DIR = build/pictures
