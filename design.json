@@ -60,7 +60,8 @@
       "+test=workload",
       "+test=stream",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=rounding"
     ]
   },
   "spec": "doc/interface.rst",

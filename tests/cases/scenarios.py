@@ -544,17 +544,48 @@ def run_resets(bench):
     yield bench.clk(60)
 
 
+def run_rounding(bench, case=None):
+    # Mask from the tail rounding search, R = 10 at full input rate from ENABLE
+    if case is None:
+        import rounding_case as case
+    from rounding_search import changed_samples
+    if case.SAMPLE not in changed_samples(case.MASK_WORDS):
+        raise GenerationError("the searched mask no longer puts phase sample %d on a rounding step" % case.SAMPLE)
+    ring = bench.ring
+    yield from power_up(bench)
+    log("  rounding: loading the searched mask, even twiddle words and sine")
+    for index, word in enumerate(case.MASK_WORDS):
+        ring.write(MASK + index, word, label="searched mask", expect_error=0)
+    yield load_tables(bench, mask=False, twiddle="even")
+    yield configure(bench, [(FREQ, 0x00A3D70A), (PHASE_START, 0), (STEP, STEP_R10)])
+
+    # Run until the Farrow has used phase sample 256 + n, where block 0's tail rounds
+    log("  rounding: enabling at %d, phase sample %d of block 1 is on a rounding step" % (bench.clk_count,
+                                                                                        case.SAMPLE))
+    bench.iq.set(valid="full", data="tone", amplitude=30000)
+    yield bench.clk(20)
+    yield ring.write(CTRL, 1, label="enable", expect_error=0)
+    last = 256 + case.SAMPLE + 2
+    yield bench.until(lambda: bench.model.farrow_position()[0] > last)
+    log("  rounding: Farrow past phase sample %d at %d" % (last, bench.clk_count))
+    yield bench.clk(checks.figure("LAT", 30) + 10)
+    yield ring.read(UNDERFLOW_COUNT, label="underflows", expect_data=0)
+    yield bench.clk(20)
+
+
 RUNS = {
     # name: (scenario, ring period in ps, ring first edge in ps, seed)
     "workload": (run_workload, 20000, 1271, 11),
     "stream": (run_stream, 3300, 1390, 12),
     "ring": (run_ring, 4700, 1517, 13),
     "resets": (run_resets, 4700, 1628, 14),
+    "rounding": (run_rounding, 3300, 1733, 15),
 }
 
 
-def generate(name, model_class, out_root):
-    scenario, ring_period, ring_first, seed = RUNS[name]
+def generate(name, model_class, out_root, scenario=None):
+    default_scenario, ring_period, ring_first, seed = RUNS[name]
+    scenario = scenario or default_scenario
     rng = random.Random(seed)
     model = model_class()
     bench = Bench(name, model, out_root, ring_period, 1000, ring_first, rng)
