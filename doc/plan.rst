@@ -160,11 +160,144 @@ edge, can be reached without breaking M4 spacing to the macro below.
 Power
 -----
 
-Signals route on M1 to M7. Power uses the M1 and M2 rails and a mesh on M8
-and M9 joined by via stacks, and the macros' M4 power pins are reached by via
-stacks from M8 and M9. The drop analysis feeds each supply at the chip's
-bump points, given in *Elche-PNI interface*, and takes 2.0 mW for each 128x64
-and 1.8 mW for each 256x32. The limit is 3% of the supply on each rail.
+Signals route on M1 to M7 and the supply mesh uses M8 and M9. Via stacks
+through M3 to M7, with their landing pads, are the only supply shapes on the
+signal layers. This section derives the grid from the current that it must
+carry, the kit's resistances and the bump feed, and gives the budget that
+each part of the path may take. The limit is 3% of 0.7 V, 21 mV, on each
+rail. ``flow/pdn.tcl`` and ``flow/pdn_mesh.tcl`` build the grid, and ``make
+drop`` judges a grid on a placed database before routing (see *Drop
+analysis* below).
+
+Current
+~~~~~~~
+
+The workload of run 06 draws 103.3 mW at the typical corner, or 148 mA on
+each rail.
+
+=====================  ========  ===========  ========================
+Load                   Power     Current      Density
+=====================  ========  ===========  ========================
+Ten 128x64 SRAMs       50.0 mW   7.1 mA each  20 uA/um2 of macro
+Four 256x32 SRAMs      19.1 mW   6.8 mA each  19 uA/um2 of macro
+Standard cells         34.2 mW   49 mA        2.6 uA/um2 of free core
+All                    103.3 mW  148 mA       6.0 uA/um2 of die
+=====================  ========  ===========  ========================
+
+Each SRAM draws its Liberty power at the workload, about 3.0 mW, plus the
+specification's 2.0 mW (128x64) or 1.8 mW (256x32), which the sign-off
+command adds to each instance. The SRAMs thus draw two thirds of the current
+on a fifth of the die, in the three columns of the floorplan.
+
+Feed
+~~~~
+
+*Elche-PNI interface* (Power grid feed points) places the bumps on a 50 um
+grid for each rail, VDD at (25 + 50i, 25 + 50j) and VSS at
+(50 + 50i, 50 + 50j), and the analysis feeds each rail at one point a bump,
+on the nearest M9 strap of its net. The die holds eight bumps of each rail,
+so each carries about 18.5 mA, and the lower 50 um of the die has no VSS
+bump: its VSS current flows down from the row at y = 50 um.
+
+Resistance
+~~~~~~~~~~
+
+The platform gives each layer's resistance per micrometre at its minimum
+width; at that width it is the sheet resistance below. M8 and M9 carry no
+figure of their own and take M7's, as the sign-off command does.
+
+=========  ============  =========  ============
+Layer      Ohm/square    Via        Ohm/cut
+=========  ============  =========  ============
+M1         1.268         V1 to V3   17.2
+M2         0.832         V4, V5     11.8
+M3         0.654         V6, V7     8.2
+M4         0.487         V8         6.3
+M5, M6     0.463, 0.380
+M7 to M9   0.401
+=========  ============  =========  ============
+
+Wide M8 and M9 need 1.0 um to their neighbours, M8 and M9 may be at most
+2.0 um wide, and a strap from 1.805 um wide on needs two cuts a via. Straps
+under 0.5 um wide need only 0.04 um of spacing.
+
+Budget
+~~~~~~
+
+==================================  ==========  ==========================
+Segment                             Budget      Set by
+==================================  ==========  ==========================
+Bump to the load across M8 and M9   12 mV       strap widths and pitches
+M9 to the SRAMs' M4 pins            4 mV        cuts a level on each pin
+Along the SRAMs' M4 pins            2 mV        the macro (fixed)
+M9 to the rails                     1 mV        rail stack pitch
+Along the M1 and M2 rails           1 mV        rail stack pitch
+Margin                              1 mV
+Total                               21 mV       3% of 0.7 V
+==================================  ==========  ==========================
+
+Grid
+~~~~
+
+==========  =========================================================
+Layer       Shapes
+==========  =========================================================
+M1, M2      Rails of 18 nm on every row edge, joined by V1
+M8          A 0.23 um strap on every rail line, of that rail's net,
+            over the logic and the SRAM columns alike, 0.04 um apart;
+            around the other net's SRAM stacks it steps aside
+M9          Straps of 1.8 um, VDD and VSS in turn, 1.0 um apart: a
+            pitch of 5.6 um for each net; the supply pins
+M8 to M9    A row of V8 cuts at 0.114 um pitch where a strap crosses
+            a strap of its net
+Rails       A stack of one cut a level from M2 to M9 where a rail
+            meets an M9 strap of its net, every 5.6 um along it
+SRAM pins   A stack of up to eight cuts a level from each M4 pin to
+            every M9 strap of its net that crosses it
+==========  =========================================================
+
+M8 runs parallel to the rails, so its straps sit on the rail lines and take
+the rails' nets: each rail stack then lands inside its own strap, and the
+straps cover 85% of M8. Each net gets 43% of M8 (0.94 ohm/square across)
+and 32% of M9 (1.25 ohm/square along). Wider M9 straps would need two-cut
+rail stacks, twice the tracks on M3 to M7.
+
+For a uniform load, a bump that feeds a disc of its share of the die
+(3,094 um2, a radius of 31 um) from a point of 0.9 um radius drops
+I R (ln(31 / 0.9) - 1/2) / 2 pi = 18.5 mA x 1.08 ohm x 0.49 = 9.7 mV across
+the mesh, inside its 12 mV. The SRAM columns are not uniform: they draw 42 mA
+each within 25 um of one bump, and the lower edge's VSS current has 50 um to
+travel. There the mesh takes more than its budget, as the analysis shows.
+
+Drop analysis
+~~~~~~~~~~~~~
+
+``make drop DROP_STAGE=3_place`` feeds each rail at its bumps and solves the
+drop on a saved stage with OpenROAD's own analysis; ``DROP_REGRID=1``
+rebuilds the grid from ``flow/pdn.tcl`` on the placed cells first, and
+``DROP_IDEAL`` makes layers ideal, so that the drop falls apart into its
+segments. The SRAMs draw their power as above; standard cells draw their
+power at a uniform activity (``DROP_ACTIVITY=0.3`` gives 98 mW in all, near
+the workload's 103 mW). The sign-off ``ir`` check on the routed database,
+with the workload's own power, is what counts.
+
+On the placed cells of run 06 the grids gave, at the worst SRAM:
+
+=====================================  ==========  ==========
+Grid                                   VDD         VSS
+=====================================  ==========  ==========
+Run 06: M8 stopped at every macro      243 mV *    120 mV *
+A: M8 on rail lines, M9 1.6 um at 5.2  21.5 mV     25.6 mV
+B: as A, M9 1.8 um at 5.6, 8-cut       18.0 mV     25.7 mV
+stacks on the SRAM pins
+C: as B, all M8 within 6 um of a bump  19.1 mV     25.8 mV
+given to the bump's net
+=====================================  ==========  ==========
+
+\* Sign-off ``ir`` on the routed database of run 06.
+
+Grid B is built. Its segments, at the worst VSS pin (``u_twiddle``, 25.7 mV),
+are in the run record of run 07.
 
 Timing budget
 -------------
