@@ -1,79 +1,101 @@
 Elche-PNI memory map
 ====================
 
-The block holds fourteen single-port SRAMs: ten ``fakeram7_128x64`` and four
-``fakeram7_256x32``. The 256x64 shape of the earlier memory release is
-withdrawn, and the memory set-up script leaves it out of the flow's macro
-list. Each macro sits inside a wrapper, ``pni_sram_128x64`` or
-``pni_sram_256x32``, whose macro instance is ``u_ram``. A read registers its
-data on the clock edge after the address, and only bank-select decode and at
-most a 4:1 mux lie between a macro output and the register that takes it.
+The block holds fourteen single-port SRAMs, ten ``fakeram7_128x64`` and four
+``fakeram7_256x32``. Each sits in a wrapper, ``pni_sram_128x64`` or
+``pni_sram_256x32``, whose macro instance is ``u_ram``. The macro registers
+its read on the clock edge after the address register, and the word reaches
+the reading unit's data register on the edge after that, so every read takes
+two cycles from the address register. Only bank-select decode and at most a
+4:1 mux lie between a macro output and that register. Neither reset clears a
+memory.
 
 Instances
 ---------
 
-=====================  ===============  ===================  ==================================
-Instance               Shape            Contents             Accesses
-=====================  ===============  ===================  ==================================
-``u_xbuf_a.bank0..3``  128x64           Transform buffer A   Two banks read and two written a
-                                                             cycle in stages 1 to 8
-``u_xbuf_b.bank0..3``  128x64           Transform buffer B   As A, in stages 2 to 9
-``u_obuf_phase``       128x64           Phase samples        One write per four stage-9 cycles,
-                                                             one read per four phase samples
-``u_obuf_tail``        128x64           Overlap tails        One read and one write per two
-                                                             stage-9 cycles
-``u_mask``             256x32           Mask magnitudes      One read a cycle in stage 1
-``u_twiddle``          256x32           Twiddle factors      One read a cycle in stages 1 to 9
-``u_sine_a``           256x32           Sine table, copy A   One read per sample
-``u_sine_b``           256x32           Sine table, copy B   One read per sample
-=====================  ===============  ===================  ==================================
+======================  ========  ======================  =====================  ==================
+Instance                Shape     Read by                 Written by             Bank and row
+======================  ========  ======================  =====================  ==================
+``u_xbuf_a.bank0..3``   128x64    ``pni_butterfly``,      ``pni_butterfly``,     Word i in bank
+                                  stages 2, 4, 6, 8       stages 1, 3, 5, 7      {i[8], parity(i)},
+                                                                                 row i[7:1]
+``u_xbuf_b.bank0..3``   128x64    ``pni_butterfly``,      ``pni_butterfly``,     As A
+                                  stages 3, 5, 7, 9       stages 2, 4, 6, 8
+``u_obuf_phase``        128x64    ``pni_farrow``          ``pni_ola``, stage 9   Half h in rows
+                                                                                 64h to 64h + 63
+``u_obuf_tail``         128x64    ``pni_ola``, stage 9    ``pni_ola``, stage 9   Row j holds
+                                                                                 tails 2j, 2j + 1
+``u_mask``              256x32    ``pni_noise`` in        ``pni_regs`` (ring)    Row k holds bins
+                                  stage 1, and the ring                          2k, 2k + 1
+``u_twiddle``           256x32    ``pni_butterfly`` in    ``pni_regs`` (ring)    Row k holds angle
+                                  stages 1 to 9, and the                         2πk/1024
+                                  ring
+``u_sine_a``            256x32    ``pni_nco`` (sine),     ``pni_regs`` (ring),   Row k holds angle
+                                  and the ring            with ``u_sine_b``      2πk/1024
+``u_sine_b``            256x32    ``pni_nco`` (cosine)    ``pni_regs`` (ring),   As ``u_sine_a``
+                                                          with ``u_sine_a``
+======================  ========  ======================  =====================  ==================
 
-Transform buffers
------------------
+``pni_xform_ctrl`` generates the transform buffer and twiddle addresses, and
+``pni_noise`` the mask addresses. Stage 1 writes A from the noise unit's
+bins, stages 2 to 8 alternate between the buffers, and stage 9 reads B and
+passes both results to ``pni_ola``. In stages 2 to 8 every cycle reads two
+banks of one buffer and writes two banks of the other. The twiddle word of
+stage 9 gives the window value, which travels east with the stage-9 pair.
+The ring reaches the tables only through ``pni_regs``, and the twiddle and
+sine tables only while CTRL.ENABLE is clear.
 
-Each buffer holds 512 complex words in four banks. Word i lives in bank
-{i[8], parity(i[8:0])} at row i[7:1]. The two operands of every butterfly
-differ in one address bit, so they always lie in different banks, and each
-cycle a stage reads two banks of one buffer and writes two banks of the
-other.
+Word layouts
+------------
 
-=======  ==================================================
-Bits     Field
-=======  ==================================================
-W-1:0    Real part, two's complement
-2W-1:W   Imaginary part, two's complement
-63:2W    Zero
-=======  ==================================================
+==========================  =====  =======================================================================
+Memory                      Bits   Field
+==========================  =====  =======================================================================
+Transform buffers           15:0   Real part, two's complement
+Transform buffers           31:16  Imaginary part, two's complement
+Transform buffers           63:32  Zero
+``u_obuf_phase``            63:0   Samples 4j to 4j + 3 of its half, sample 4j + m in bits 16m + 15 to 16m
+``u_obuf_tail``             31:0   Tail T(2j), two's complement
+``u_obuf_tail``             63:32  Tail T(2j + 1), two's complement
+``u_mask``                  15:0   Magnitude of bin 2k
+``u_mask``                  31:16  Magnitude of bin 2k + 1
+``u_twiddle``               15:0   round(65536 cos(2πk/1024))
+``u_twiddle``               31:16  round(65536 sin(2πk/1024))
+``u_sine_a``, ``u_sine_b``  15:0   S(k) = round(65536 sin(2πk/1024))
+``u_sine_a``, ``u_sine_b``  31:16  D(k) = S(k + 1) - S(k), with S(256) = 65536
+==========================  =====  =======================================================================
 
-W is the transform word width, 16 in this release.
+The transform word width is 16 bits in this release. Block b of the phase
+samples goes to half b mod 2. Table fields are unsigned 16-bit values, and a
+value of 65536 is stored as 65535. The transform and the window read only
+the even twiddle words. The ring addresses the mask at 0x000 to 0x0FF, the
+twiddle table at 0x100 to 0x1FF and the sine tables at 0x200 to 0x2FF, word
+k at base + k. A sine write goes to both copies, and a sine read returns
+copy A. Load every table before you set CTRL.ENABLE.
 
-Output buffers
+The withdrawn 256x64
+--------------------
+
+The block was first drawn around the 256x64 shape, with each transform
+buffer in two of them and the output buffer in one, five macros and 81,920
+bits. The memory release withdrew that
+shape, so each transform buffer is now four 128x64 banks and the output
+buffer two, ten macros with the same 81,920 bits. The four 256x32 tables
+(32,768 bits) are unchanged, so the block holds 114,688 bits before and
+after. Four banks a buffer let the two operands of a butterfly, which differ
+in one address bit, always sit in different banks. The memory set-up script
+builds the flow's macro list from the kit's shapes without the 256x64, and
+``make check-withdrawn`` fails if the synthesized netlist holds a withdrawn
+shape.
+
+Rebank results
 --------------
 
-``u_obuf_phase`` holds two halves of 256 phase samples. Half h is words 64h
-to 64h + 63, and word 64h + j holds samples 4j to 4j + 3 of its block, sample
-4j + m in bits 16m + 15 to 16m. Block b is written to half b mod 2.
-
-``u_obuf_tail`` holds the 256 tails T(n) of the previous block. Word j holds
-T(2j) in bits 31:0 and T(2j + 1) in bits 63:32, each a 32-bit two's
-complement value.
-
-Tables
-------
-
-The ring writes and reads the tables at the word addresses below. A sine
-write goes to both copies, and a sine read returns copy A.
-
-===========  ==============  =============================  =============================
-Table        Ring addresses  Bits 15:0 of word k            Bits 31:16 of word k
-===========  ==============  =============================  =============================
-Mask         0x000 to 0x0FF  Magnitude of bin 2k            Magnitude of bin 2k + 1
-Twiddle      0x100 to 0x1FF  round(65536 cos(2πk/1024))     round(65536 sin(2πk/1024))
-Sine         0x200 to 0x2FF  S(k) = round(65536             D(k) = S(k + 1) - S(k),
-                             sin(2πk/1024))                 S(256) = 65536
-===========  ==============  =============================  =============================
-
-All table fields are unsigned 16-bit, and a value of 65536 is stored as
-65535. The transform and the window read the even twiddle words only.
-Neither reset clears a memory, so load every table before you set
-CTRL.ENABLE.
+=======================================  =======================================================================
+Result                                   Figure
+=======================================  =======================================================================
+Mapped netlist holds no withdrawn shape  Not yet measured. ``make check-withdrawn`` on the final run's synthesis
+Final netlist holds no withdrawn shape   Not yet measured. The same check on the final run's netlist
+``FIGURE block_cycles``, RTL             2,450 cycles against 2,560 (run 06)
+``FIGURE block_cycles``, final netlist   Not yet measured. The workload bench run on the final netlist
+=======================================  =======================================================================

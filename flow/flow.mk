@@ -128,7 +128,7 @@ VIEWS_RUN = $(call VIEWS_SESSION,$(VIEWS_DIR),$(VIEWS_WORK))
 # The func mode holds scan_en low, so the timing model has no arcs on the scan ports.
 VIEW_MODEL_UNTIMED = scan_*
 
-VIEW_FILES = elche_pni.odb elche_pni.def elche_pni.gds elche_pni.v elche_pni_power.v elche_pni.lef \
+VIEW_FILES = elche_pni.odb elche_pni.def elche_pni.gds elche_pni.v elche_pni_power.v elche_pni_scan_chains.txt elche_pni.lef \
 	$(foreach corner,$(VIEW_CORNERS),elche_pni_$(corner).lib elche_pni_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),elche_pni_$(mode).sdc) memories MANIFEST.txt
 
@@ -139,10 +139,11 @@ views: memories
 	cd $(VIEWS_DIR) && rm -rf $(VIEW_FILES)
 	@date +%s > $(VIEWS_WORK)/start.txt
 
-	@echo "views: database, DEF, netlist, GDS and memory set-up as the flow wrote them"
+	@echo "views: database, DEF, netlist, scan chains, GDS and memory set-up as the flow wrote them"
 	cp $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/elche_pni.odb
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/elche_pni.def
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/elche_pni.v
+	cp $(FLOW_RESULTS)/scan_chains.txt $(VIEWS_DIR)/elche_pni_scan_chains.txt
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/elche_pni.gds
 	mkdir -p $(VIEWS_DIR)/memories
 	cp flow/memories.tcl $(MEMORY_DIR)/allowed_masters.txt $(MEMORY_DIR)/withdrawn_masters.txt $(VIEWS_DIR)/memories/
@@ -171,6 +172,7 @@ views: memories
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_layout.tcl RUN_LOG_NAME_STEM=check_layout
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_model.tcl RUN_LOG_NAME_STEM=check_model \
 		CORNERS="$(VIEW_CORNERS)" VIEW_MODEL_UNTIMED="$(VIEW_MODEL_UNTIMED)"
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_route.tcl RUN_LOG_NAME_STEM=check_route
 	for mode in $(VIEW_MODES); do \
 		$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_timing.tcl RUN_LOG_NAME_STEM=check_timing_$$mode \
 			CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode || exit 1; \
@@ -182,22 +184,44 @@ views: memories
 	tclsh flow/views_manifest.tcl $(VIEWS_DIR) $(FLOW_RESULTS)/6_final.odb $(VIEWS_COMMIT)
 	@echo "views: PASS, every view read back, in $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start.txt) )) s"
 
-# Show that the read-back refuses a truncated timing model
+# Show that the read-back refuses a truncated timing model and an abstract that covers its pins
 VIEWS_BAD = $(VIEWS_WORK)/bad
 views-bad:
-	@test -f $(VIEWS_DIR)/elche_pni_slow.lib || { echo "views-bad: no timing model in $(VIEWS_DIR), run make views first"; exit 1; }
-	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	@cp $(VIEWS_DIR)/elche_pni.lef $(VIEWS_DIR)/elche_pni_typical.lib $(VIEWS_DIR)/elche_pni_fast.lib $(VIEWS_BAD)/
+	@test -f $(VIEWS_DIR)/elche_pni_slow.lib -a -f $(VIEWS_DIR)/elche_pni.lef \
+		|| { echo "views-bad: no views in $(VIEWS_DIR), run make views first"; exit 1; }
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/model $(VIEWS_BAD)/abstract
+
 	@echo "views-bad: the slow model cut after half its lines"
+	@cp $(VIEWS_DIR)/elche_pni.lef $(VIEWS_DIR)/elche_pni_typical.lib $(VIEWS_DIR)/elche_pni_fast.lib $(VIEWS_BAD)/model/
 	@lines=$$(wc -l < $(VIEWS_DIR)/elche_pni_slow.lib); \
-		head -n $$((lines / 2)) $(VIEWS_DIR)/elche_pni_slow.lib > $(VIEWS_BAD)/elche_pni_slow.lib
-	@{ $(call VIEWS_SESSION,$(VIEWS_BAD),$(VIEWS_BAD)) RUN_SCRIPT=flow/views_check_model.tcl RUN_LOG_NAME_STEM=check_model \
-		CORNERS="$(VIEW_CORNERS)" VIEW_MODEL_UNTIMED="$(VIEW_MODEL_UNTIMED)"; echo $$? > $(VIEWS_BAD)/status; }
-	@if [ "$$(cat $(VIEWS_BAD)/status)" -ne 0 ] && grep -q "elche_pni_slow.lib" $(VIEWS_BAD)/logs/check_model.log \
-		&& ! grep -q "^views: model read back" $(VIEWS_BAD)/logs/check_model.log; then \
+		head -n $$((lines / 2)) $(VIEWS_DIR)/elche_pni_slow.lib > $(VIEWS_BAD)/model/elche_pni_slow.lib
+	@{ $(call VIEWS_SESSION,$(VIEWS_BAD)/model,$(VIEWS_BAD)/model) RUN_SCRIPT=flow/views_check_model.tcl \
+		RUN_LOG_NAME_STEM=check_model CORNERS="$(VIEW_CORNERS)" VIEW_MODEL_UNTIMED="$(VIEW_MODEL_UNTIMED)"; \
+		echo $$? > $(VIEWS_BAD)/model/status; }
+
+	@echo "views-bad: the abstract with its M4 and M5 obstructions over the whole block"
+	@for view in elche_pni.odb elche_pni.def memories; do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/abstract/; done
+	@awk '/^  SIZE/ { width = $$2; height = $$4 } \
+		/^  OBS/ { inside = 1 } \
+		inside && /^    LAYER/ { cover = ($$2 == "M4" || $$2 == "M5"); print; \
+			if (cover) print "      RECT 0 0 " width " " height " ;"; next } \
+		inside && cover && /RECT/ { next } { print }' \
+		$(VIEWS_DIR)/elche_pni.lef > $(VIEWS_BAD)/abstract/elche_pni.lef
+	@{ $(call VIEWS_SESSION,$(VIEWS_BAD)/abstract,$(VIEWS_BAD)/abstract) RUN_SCRIPT=flow/views_check_layout.tcl \
+		RUN_LOG_NAME_STEM=check_layout; echo $$? > $(VIEWS_BAD)/abstract/status; }
+
+	@if [ "$$(cat $(VIEWS_BAD)/model/status)" -ne 0 ] && grep -q "elche_pni_slow.lib line [0-9]*, syntax error" \
+		$(VIEWS_BAD)/model/logs/check_model.log; then \
 		echo "views-bad: PASS, the truncated model was refused"; \
 	else \
 		echo "views-bad: FAIL, the truncated model was not refused"; exit 1; \
+	fi
+	@if [ "$$(cat $(VIEWS_BAD)/abstract/status)" -ne 0 ] \
+		&& grep -q "^views: FAIL M4 obstructed .*, 66 pins covered" $(VIEWS_BAD)/abstract/logs/check_layout.log \
+		&& grep -q "^views: FAIL M5 obstructed .*, 146 pins covered" $(VIEWS_BAD)/abstract/logs/check_layout.log; then \
+		echo "views-bad: PASS, the covered pins were found"; \
+	else \
+		echo "views-bad: FAIL, the covered pins were not found"; exit 1; \
 	fi
 
 # Layout pictures from the placed and the routed design
