@@ -243,29 +243,32 @@ Grid
 Layer       Shapes
 ==========  =========================================================
 M1, M2      Rails of 18 nm on every row edge, joined by V1
-M8          A 0.23 um strap on every rail line, of that rail's net,
-            over the logic and the SRAM columns alike, 0.04 um apart;
-            around the other net's SRAM stacks it steps aside
+M8          A strap on every rail line, of that rail's net: 0.27 um
+            for VSS and 0.19 um for VDD, 0.04 um apart, over the
+            logic and the SRAM columns alike; around the other
+            net's SRAM stacks it steps aside
 M9          Straps of 1.8 um, VDD and VSS in turn, 1.0 um apart: a
             pitch of 5.6 um for each net; the supply pins
 M8 to M9    A row of V8 cuts at 0.114 um pitch where a strap crosses
             a strap of its net
 Rails       A stack of one cut a level from M2 to M9 where a rail
             meets an M9 strap of its net, every 5.6 um along it
-SRAM pins   A stack of up to eight cuts a level from each M4 pin to
+SRAM pins   A stack of up to twelve cuts a level from each M4 pin to
             every M9 strap of its net that crosses it
 ==========  =========================================================
 
 M8 runs parallel to the rails, so its straps sit on the rail lines and take
 the rails' nets: each rail stack then lands inside its own strap, and the
-straps cover 85% of M8. Each net gets 43% of M8 (0.94 ohm/square across)
-and 32% of M9 (1.25 ohm/square along). Wider M9 straps would need two-cut
-rail stacks, twice the tracks on M3 to M7.
+straps cover 85% of M8. VSS gets 50% of M8 (0.80 ohm/square across) and VDD
+35% (1.14 ohm/square), since VSS feeds the lower 50 um of the die from one
+row of bumps; each net gets 32% of M9 (1.25 ohm/square along). Wider M9
+straps would need two-cut rail stacks, twice the tracks on M3 to M7.
 
 For a uniform load, a bump that feeds a disc of its share of the die
 (3,094 um2, a radius of 31 um) from a point of 0.9 um radius drops
-I R (ln(31 / 0.9) - 1/2) / 2 pi = 18.5 mA x 1.08 ohm x 0.49 = 9.7 mV across
-the mesh, inside its 12 mV. The SRAM columns are not uniform: they draw 42 mA
+I R (ln(31 / 0.9) - 1/2) / 2 pi across the mesh, where R is the geometric
+mean of the two layers' resistances: 18.5 mA x 1.0 ohm x 0.49 = 9.1 mV for
+VSS, inside its 12 mV. The SRAM columns are not uniform: they draw 42 mA
 each within 25 um of one bump, and the lower edge's VSS current has 50 um to
 travel. There the mesh takes more than its budget, as the analysis shows.
 
@@ -292,12 +295,19 @@ B: as A, M9 1.8 um at 5.6, 8-cut       18.0 mV     25.7 mV
 stacks on the SRAM pins
 C: as B, all M8 within 6 um of a bump  19.1 mV     25.8 mV
 given to the bump's net
+E: as B, M8 of 0.27 um for VSS and     19.6 mV **  24.3 mV **
+0.19 um for VDD, 12-cut SRAM stacks
 =====================================  ==========  ==========
 
-\* Sign-off ``ir`` on the routed database of run 06.
+\* Sign-off ``ir`` on the routed database of run 06. \*\* On the
+global-route database of run 09 (grid B) with grid E rebuilt on it; grid B
+gave 18.0 and 25.8 mV there.
 
-Grid B is built. Its segments, at the worst VSS pin (``u_twiddle``, 25.7 mV),
-are in the run record of run 07.
+Grid E is built: it gives the lower figure on the rail that limits. No grid
+tried meets 3% on VSS. The mesh takes 14 to 21 mV against its budget of
+12 mV, and M8 and M9 share that part about evenly, both at their limits
+(*Run 08*, in ``runs/``). The sign-off figure of the built grid is in the
+README's targets table.
 
 Timing budget
 -------------

@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M9, pins on M9
-# Straps of 1.6 um with the 1.0 um that wide M9 needs between them give each net a third of
+# Straps of 1.8 um with the 1.0 um that wide M9 needs between them give each net a third of
 # M9; doc/plan.rst (Power) derives the widths and pitches. The M8 mesh follows in pdn_mesh.tcl.
 set strap_width 1.8
 set strap_spacing 1.0
@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 1 -max_rows 1
 
 # Reach the macros' M4 supply pins from M9
-# Four cuts a level: each macro draws about 7 mA through the stacks on its pins.
+# Twelve cuts a level: each macro draws about 7 mA through the stacks on its pins.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -34,4 +34,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
     -halo {0.54 0.27 0.54 0.27}
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 8 -max_rows 1
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 12 -max_rows 1

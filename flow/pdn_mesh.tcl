@@ -2,9 +2,11 @@
 
 # M8 runs parallel to the rails, so pdngen can neither stack through it nor join it to them.
 # Each strap lies over one rail line and takes that rail's net: the rail's via stacks then land
-# inside their own strap. Straps of 0.23 um leave 0.04 um between the nets, the spacing that M8
-# under 0.5 um wide needs, and run over the macros too, where they step around the macro
-# stacks of the other net. Each strap joins every M9 strap of its net that it crosses.
+# inside their own strap. VSS straps of 0.27 um and VDD straps of 0.19 um leave 0.04 um between
+# the nets, the spacing that M8 under 0.5 um wide needs; VSS takes more because its lower bumps
+# lie 50 um from the die's lower edge. The straps run over the macros too, where they step
+# around the macro stacks of the other net. Each strap joins every M9 strap of its net that it
+# crosses.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,7 +17,8 @@ set v8 [$tech findLayer V8]
 set via89 [$tech findVia VIA89]
 set core [$block getCoreArea]
 set row [expr {round(0.27 * $dbu)}]
-set half_width [expr {round(0.115 * $dbu)}]
+set half_width(VDD) [expr {round(0.095 * $dbu)}]
+set half_width(VSS) [expr {round(0.135 * $dbu)}]
 set clearance [expr {round(0.05 * $dbu)}]
 set cut_pitch [expr {round(0.114 * $dbu)}]
 set cut_clearance [expr {round(0.1 * $dbu)}]
@@ -148,12 +151,12 @@ proc piece_cuts {wire net left right y nearby} {
 set pieces 0
 set vias 0
 set dropped 0
-for {set line 0} {[$core yMin] + $line * $row + $half_width <= [$core yMax] + $half_width} {incr line} {
+for {set line 0} {[$core yMin] + $line * $row <= [$core yMax]} {incr line} {
     set y [expr {[$core yMin] + $line * $row}]
     set net [lindex $nets [expr {$line % 2}]]
     set other [lindex $nets [expr {1 - $line % 2}]]
-    set bottom [expr {$y - $half_width}]
-    set top [expr {$y + $half_width}]
+    set bottom [expr {$y - $half_width($net)}]
+    set top [expr {$y + $half_width($net)}]
     set blocking [expr {[dict exists $near_shapes($other) $line] ? [dict get $near_shapes($other) $line] : {}}]
     set nearby [expr {[dict exists $near_cuts($net) $line] ? [dict get $near_cuts($net) $line] : {}}]
     foreach span [free_spans [$core xMin] [$core xMax] $bottom $top $blocking $clearance] {

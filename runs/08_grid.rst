@@ -79,10 +79,17 @@ A      M8 straps of 0.23 um on every rail line, over the        21.5 mV    25.6 
 B      As A, with M9 of 1.8 um and eight-cut SRAM stacks        18.0 mV    25.7 mV
 C      As B, with every M8 strap within 6 um of a bump given    19.1 mV    25.8 mV
        to the bump's net
-D      As B, with VSS straps wider than VDD's                   not built
+D      As B, with VSS straps on M9 wider than VDD's             not built
+E      As B, with M8 of 0.27 um for VSS and 0.19 um for VDD,    19.6 mV    24.3 mV
+       and twelve-cut SRAM stacks (on run 09's global route)
 =====  =======================================================  =========  =========
 
-Grid B is the best and is built (commit 617d45a). Grid C shows that the
+Grid B was built first (commit 617d45a, run 09). On run 09's global-route
+database, where grid B gave 18.0 and 25.8 mV, grid E gave 19.6 and 24.3 mV:
+it moves M8 from VDD to VSS, the rail that limits, and adds cuts where the
+SRAM stacks took twice their budget. Its global route on the same cells has
+no overflow, with M5 to M7 below 8% used. Grid E is the one built from then
+on. Grid C shows that the
 drop near the bumps is not what limits: the SRAM columns' current crosses
 25 to 50 um of mesh. Grid D, which would have moved M9 width from VDD to
 VSS, could not be built with pdngen, which made VSS straps of the wrong
