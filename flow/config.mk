@@ -91,6 +91,11 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # which sign-off picks again. The SRAM inputs' 50 ps of hold comes from their Liberty, not from this margin.
 export HOLD_SLACK_MARGIN = 10
 
+# Repair slew and load 20% below the limits: the scan enable's long nets lost 8% of slew to
+# detailed routing over the grid of run 09 (0.347 ns against 0.32 ns).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Final report
 # Give M8 and M9 a resistance, so that the drop analysis can run on the mesh.
 export PRE_FINAL_REPORT_TCL = flow/pre_final.tcl

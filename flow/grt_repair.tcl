@@ -21,7 +21,8 @@ puts "grt repair: port budgets count from [join [array names ::clock_arrival::ch
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold, then legalize
+# Repair slew, load, setup and hold, then legalize
+repair_design_helper
 repair_timing_helper
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 1 -max_rows 1
 
 # Reach the macros' M4 supply pins from M9
-# Twelve cuts a level: each macro draws about 7 mA through the stacks on its pins.
+# Five cuts a level: each macro draws about 7 mA through the stacks on its pins, and the
+# stack's M7 pad, across M7's direction, may be at most 0.64 um wide.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -34,4 +35,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
     -halo {0.54 0.27 0.54 0.27}
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 12 -max_rows 1
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 5 -max_rows 1

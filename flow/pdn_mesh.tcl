@@ -158,6 +158,17 @@ for {set line 0} {[$core yMin] + $line * $row <= [$core yMax]} {incr line} {
     set bottom [expr {$y - $half_width($net)}]
     set top [expr {$y + $half_width($net)}]
     set blocking [expr {[dict exists $near_shapes($other) $line] ? [dict get $near_shapes($other) $line] : {}}]
+
+    # Step around shapes of the strap's own net that it would only half cover
+    # A pad across the strap's edge would leave notches shorter than M8's 40 nm.
+    if {[dict exists $near_shapes($net) $line]} {
+        foreach shape [dict get $near_shapes($net) $line] {
+            lassign $shape x0 y0 x1 y1
+            if {$y0 < $bottom || $y1 > $top} {
+                lappend blocking $shape
+            }
+        }
+    }
     set nearby [expr {[dict exists $near_cuts($net) $line] ? [dict get $near_cuts($net) $line] : {}}]
     foreach span [free_spans [$core xMin] [$core xMax] $bottom $top $blocking $clearance] {
         lassign $span left right
