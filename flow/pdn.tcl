@@ -33,6 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend macro_masters [$master getName]
     }
 }
+# A halo of 0.1 um above and below keeps the stacks of the rail 0.27 um from a macro's edge.
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
-    -halo {0.54 0.27 0.54 0.27}
+    -halo {0.54 0.1 0.54 0.1}
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 5 -max_rows 1
