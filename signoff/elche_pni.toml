@@ -61,8 +61,8 @@ load_ff = 4
 [power]
 workload = "test=workload"
 from_ns = 90800
-sources.VDD = [["M9", 25.760, 25.000], ["M9", 25.760, 75.000], ["M9", 77.600, 25.000], ["M9", 77.600, 75.000], ["M9", 120.800, 25.000], ["M9", 120.800, 75.000], ["M9", 172.640, 25.000], ["M9", 172.640, 75.000]]
-sources.VSS = [["M9", 47.360, 50.000], ["M9", 47.360, 100.000], ["M9", 99.200, 50.000], ["M9", 99.200, 100.000], ["M9", 151.040, 50.000], ["M9", 151.040, 100.000], ["M9", 202.880, 50.000], ["M9", 202.880, 100.000]]
+sources.VDD = [["M9", 22.760, 25.000], ["M9", 22.760, 75.000], ["M9", 73.160, 25.000], ["M9", 73.160, 75.000], ["M9", 123.560, 25.000], ["M9", 123.560, 75.000], ["M9", 173.960, 25.000], ["M9", 173.960, 75.000]]
+sources.VSS = [["M9", 47.960, 50.000], ["M9", 47.960, 100.000], ["M9", 98.360, 50.000], ["M9", 98.360, 100.000], ["M9", 148.760, 50.000], ["M9", 148.760, 100.000], ["M9", 199.160, 50.000], ["M9", 199.160, 100.000]]
 
 # Crossings between clk and ring_clk
 [[crossing]]
