@@ -157,6 +157,116 @@ or abut it, and slivers too narrow for taps are blocked. The macros of a
 column stand two rows apart, so that the lowest pin of each, on its bottom
 edge, can be reached without breaking M4 spacing to the macro below.
 
+Clock tree
+----------
+
+The core clock enters at the ``clk`` pin in the centre of the north edge, at
+(111.7, 111.2) um, and the ring clock at ``ring_clk``, 28 um west of it. Both
+trees use one buffer, ``BUFx12_ASAP7_75t_L``, and route on M4 to M7. The flow
+builds them with the tool's tree builder. A script then hangs the SRAMs and
+the port registers on the tree, so that each is clocked with the registers it
+exchanges data with.
+
+Structure
+~~~~~~~~~
+
+From the ``clk`` pin the tree splits in two. One branch drives the three clock
+gates, which sit behind ``pni_clock_gate`` and are opened by the synchronized
+reset and by ``scan_en``. The other drives every register that no gate
+controls. Each gate drives a tree of its own. The tree builder balances the
+branches with delay buffers ahead of the free branch and the gates.
+
+=================================  ==============================  =========  ==========
+Branch                             Registers                       Gate at    Registers
+                                                                   level      at level
+=================================  ==============================  =========  ==========
+Free                               2,400 in the other units        n/a        9
+``u_xform_clock_gate``             953 noise, 894 butterfly,       2          8
+                                   640 overlap-add, 116 transform
+                                   control, 116 in each transform
+                                   buffer
+``u_farrow.u_clock_gate``          1,055 Farrow                    4          9
+``u_nco.u_clock_gate``             509 oscillator                  5          9
+``ring_clk``                       105 ring node                   n/a        2
+=================================  ==============================  =========  ==========
+
+A level is a buffer or a gate between the pin and the register. The 32 port
+registers that have buffers of their own (below) sit at level 7. The ``clk`` tree holds 758
+buffers and 586 dummy loads, inverters that the tree builder adds to even out
+the load of its leaf nets. The ``ring_clk`` tree holds 9 buffers.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The tree builder would give the fourteen SRAMs a tree of their own and
+balance it against the registers, so ``flow/pre_cts.tcl`` takes the SRAM
+clock pins off their net before the build. After it, ``flow/post_cts.tcl``
+hangs each pin on the register tree through a buffer of its own, placed
+beside the pin. That buffer is fed from the net above the leaf buffer
+nearest the pin, or from the net one level higher, whichever brings the pin
+nearest the mean arrival of the registers that feed and capture the SRAM
+(those within four cells of its pins). Most SRAM pins end up at level 8.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers behind the IQ and sync ports lie at the west and east edges,
+where the leaves of the free branch are late. ``flow/post_cts.tcl`` moves each
+group of such registers on one leaf more than 15 ps from the mean onto a
+buffer of its own at the group's centre. The buffer is fed one, two or three
+levels above the leaf, whichever lands nearest the mean, and a group stays on
+its leaf when no level gains 5 ps. Eight groups of 1 to 9 registers are
+moved, all fed from the net below the second buffer of the free branch's own
+tree.
+
+Targets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You measure the tree with ``make clock-report`` (``CLOCK_STAGE`` names the
+saved stage, ``6_final`` by default). It extracts the routed parasitics,
+reads ``constraints/func.sdc`` and reports, at the slow, typical and fast
+corners, the arrival at every register clock pin, midway between early and
+late as the port budgets take it. Insertion delay is the mean of those
+arrivals, and skew is the largest less the least. The figures below come from
+the final database built with the flow of commit 44955b1.
+
+=======================================  ===========  =========  =========  =========
+Figure                                   Target       SS         TT         FF
+=======================================  ===========  =========  =========  =========
+``clk`` insertion delay (mean)           300 ps       314.1 ps   230.4 ps   184.2 ps
+``clk`` skew, all registers              30 ps        84.2 ps    66.0 ps    61.0 ps
+Skew, free branch                        30 ps        84.2 ps    61.7 ps    56.0 ps
+Skew, ``u_xform_clock_gate``             30 ps        25.6 ps    23.8 ps    23.2 ps
+Skew, ``u_farrow.u_clock_gate``          30 ps        17.3 ps    14.9 ps    14.2 ps
+Skew, ``u_nco.u_clock_gate``             30 ps        15.0 ps    13.1 ps    12.1 ps
+Port registers from the mean             47 ps        -26.7 ps   -12.1 ps   -3.9 ps
+SRAM clock pins from the mean            30 ps        +18.3 ps   +16.6 ps   +15.3 ps
+``ring_clk`` insertion delay, skew       none         81.6 ps,   58.6 ps,   45.8 ps,
+                                                      2.9 ps     2.8 ps     2.8 ps
+=======================================  ===========  =========  =========  =========
+
+The 30 ps of skew is the timing budget's figure, and it holds for the SRAM
+pins too. The 47 ps (5% of the period) is the specification's limit on the
+port registers. The target of 300 ps of insertion delay is what the sign-off
+command's notes on closing (section asap7, at 20,000 cells and more) give
+for a ``BUFx12`` tree with LVT cells and M5 wire estimates at 52,000 cells.
+The stock tree reached up to 480 ps there. SRAM pins and port registers are
+given as the worst offset of any of them (the SRAM figure is
+``u_obuf_tail``).
+
+The gated branches meet their targets. The free branch does not. Its
+earliest registers are the port groups, which routing left 22 to 27 ps ahead
+of the mean at SS, and its latest are the rotator's delay line at the east
+edge, 57 ps behind it. Run 06 had 312 ps of insertion delay and 58 ps of
+skew, which is large for a core 218 um wide. This tree gives the same
+insertion delay and more skew. Its depth sets the insertion delay: the three
+delay buffers that balance the free branch against the gates, and five
+levels of the free branch's own tree, at 20 to 35 ps a level at SS. Setup
+closes with the skew included (+16.5 ps at SS), and hold repair takes up the
+spread, but a shallower free branch would save both the hold buffers and the
+delay. The timer's own ``report_clock_skew`` pairs registers with a clock
+gate's enable check, so it is not used for these figures.
+
 Power
 -----
 

@@ -15,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: memories synth floorplan place cts grt route droute final stage-report drop views views-bad picture check-withdrawn test-check-withdrawn outline-report
+.PHONY: memories synth floorplan place cts grt route droute final stage-report clock-report drop views views-bad picture check-withdrawn test-check-withdrawn outline-report
 
 memories: $(MEMORY_DIR)/macros.mk
 
@@ -97,6 +97,15 @@ stage-report: memories
 	$(call FLOW_STAGE_INPUT,$(STAGE).odb,the stage)
 	$(FLOW_MAKE) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_$(STAGE)$(if $(REPORT_SDC),_$(basename $(notdir $(REPORT_SDC)))) \
 		REPORT_STAGE=$(STAGE) REPORT_SDC=$(REPORT_SDC)
+
+# Clock tree of a saved stage: levels, gated branches, SRAM and port register taps, and insertion
+# delay and skew at each corner. The platform has a typical library set that the flow leaves unnamed.
+CLOCK_STAGE ?= 6_final
+CLOCK_CORNERS ?= slow typical fast
+clock-report: memories
+	$(call FLOW_STAGE_INPUT,$(CLOCK_STAGE).odb,the stage)
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) CLOCK_STAGE=$(CLOCK_STAGE) \
+		CORNERS="$(CLOCK_CORNERS)" 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # Static drop of a saved stage at the bump feed (DROP_STAGE=3_place, 5_1_grt, 6_final)
 DROP_STAGE ?= 3_place
