@@ -23,6 +23,7 @@ signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) views
 	@echo "signoff: running the sign-off command"

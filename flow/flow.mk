@@ -15,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: memories synth floorplan place cts grt route droute final stage-report clock-report drop views views-bad picture check-withdrawn test-check-withdrawn outline-report
+.PHONY: memories synth floorplan place cts grt route droute eco eco-bad final stage-report clock-report drop views views-bad picture check-withdrawn test-check-withdrawn outline-report
 
 memories: $(MEMORY_DIR)/macros.mk
 
@@ -60,11 +60,74 @@ route: memories
 	$(FLOW_GLOBAL_ROUTE)
 	$(FLOW_DETAILED_ROUTE)
 
-# Final report, netlist and GDS
+# Timing ECO on the routed database
+# Each sign-off mode is timed in a session of its own, because a second SDC can't replace the
+# first one's input delays with a reference pin. A mode with no miss leaves the database as it
+# is. Rounds repeat until one changes nothing, so that every mode is timed after the last change.
+# Hold is repaired to the flow's own margin of 10 ps, since the ECO routes every net again.
+ECO_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
+ECO_ROUNDS ?= 3
+ECO_HOLD_MARGIN ?= 10
+ECO_PATHS ?= 20
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/elche_pni/base
+
+eco: memories
+	$(call FLOW_STAGE_INPUT,5_route.odb,route)
+	@echo "eco: from $(FLOW_RESULTS)/5_route.odb, modes $(ECO_MODES)"
+	rm -f $(FLOW_LOGS)/5_4_eco_*.log
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		changed=0; \
+		for entry in $(ECO_MODES); do \
+			mode=$${entry%%:*}; \
+			echo "eco: round $$round, mode $$mode"; \
+			$(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$mode \
+				ECO_STAGE=5_4_eco ECO_MODE=$$mode ECO_SDC=$${entry#*:} \
+				ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PATHS=$(ECO_PATHS) || exit 1; \
+			if grep -q "^eco: $$mode: database changed" $(FLOW_LOGS)/5_4_eco_$${round}_$$mode.log; then changed=1; fi; \
+		done; \
+		if [ $$changed -eq 0 ]; then break; fi; \
+	done; \
+	echo "eco: summary"; \
+	grep -h "^eco: .*\(worst\|fail\|changed\|unchanged\)" $(FLOW_LOGS)/5_4_eco_*.log; \
+	if [ $$changed -ne 0 ]; then \
+		echo "eco: FAIL, round $(ECO_ROUNDS) still changed the database, and no later round timed it"; exit 1; \
+	fi; \
+	if cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb; then \
+		echo "eco: nothing failed, 5_4_eco.odb is 5_route.odb unchanged"; \
+	else \
+		echo "eco: 5_4_eco.odb holds the repairs, and the last round found no miss left to mend"; \
+	fi
+
+# Show that the ECO mends a hold miss, on a copy of the routed database timed with more hold uncertainty
+ECO_BAD_WORK = $(FLOW_WORK)/eco_bad
+ECO_BAD_LOGS = $(ECO_BAD_WORK)/logs/asap7/elche_pni/base
+eco-bad: memories
+	$(call FLOW_STAGE_INPUT,5_route.odb,route)
+	@rm -rf $(ECO_BAD_WORK) && mkdir -p $(ECO_BAD_WORK)/results/asap7/elche_pni/base
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_BAD_WORK)/results/asap7/elche_pni/base/
+	@{ $(MAKE) --no-print-directory eco FLOW_WORK=$(ECO_BAD_WORK) ECO_MODES=hold:tests/cases/eco_hold_uncertainty.sdc; \
+		echo $$? > $(ECO_BAD_WORK)/status; } 2>&1 | tee $(ECO_BAD_WORK)/eco.log
+	@if [ "$$(cat $(ECO_BAD_WORK)/status)" -eq 0 ] \
+		&& grep -q "^eco: hold: before fast hold .* [1-9][0-9]* failing endpoints" $(ECO_BAD_LOGS)/5_4_eco_1_hold.log \
+		&& grep -q "^eco: hold: database changed" $(ECO_BAD_LOGS)/5_4_eco_1_hold.log \
+		&& grep -q "^eco: hold: nothing fails" $(ECO_BAD_LOGS)/5_4_eco_2_hold.log; then \
+		echo "eco-bad: PASS, the hold misses were mended and a second round found none"; \
+	else \
+		echo "eco-bad: FAIL, the hold misses were not mended"; exit 1; \
+	fi
+
+# Final report, netlist and GDS from the ECO's database
+# The fill step only copies its input while USE_FILL is off, the platform's default, so the
+# ECO's database and SDC take the place of its output.
 # The stream leaves the block pins on their pin datatype only; copy them onto the drawn metal.
 final: memories
-	$(call FLOW_STAGE_INPUT,5_route.odb,route)
-	$(FLOW_MAKE) do-finish
+	$(call FLOW_STAGE_INPUT,5_4_eco.odb,eco)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) do-6_report elapsed
 	$(FLOW_MAKE) do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds
 

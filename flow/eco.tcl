@@ -1,0 +1,212 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set mode $::env(ECO_MODE)
+set sdc_file $::env(ECO_SDC)
+set database $::env(RESULTS_DIR)/$::env(ECO_STAGE).odb
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set path_limit $::env(ECO_PATHS)
+puts "eco: $mode: $database against $sdc_file"
+
+# Read the libraries and the database, but not the stage's SDC
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extract the routed parasitics
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
+file mkdir $::env(OBJECTS_DIR)/eco
+set spef $::env(OBJECTS_DIR)/eco/$mode.spef
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    load_parasitics $spef
+}
+proc load_parasitics {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+extract $spef
+
+# Read the mode's constraints as sign-off does
+# Parasitics come first, so that the mean arrival counts the wires, and again after the SDC's loads.
+set ::clock_tree_built 1
+source $sdc_file
+load_parasitics $spef
+foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+    puts "eco: $mode: budgets of [string map {, " from "} $chosen]"
+}
+
+# Time every corner for setup and hold, list the misses and return their endpoints
+proc time_mode {when} {
+    global mode path_limit
+    set ends [dict create setup {} hold {}]
+    foreach corner $::env(CORNERS) {
+        foreach delay {max min} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+            set failing {}
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                if {[get_property $path slack] < 0} {
+                    lappend failing $path
+                }
+            }
+            puts [format "eco: %s: %s %-4s %-5s worst %7s ps, %d failing endpoints" $mode $when $corner $check \
+                $worst [llength $failing]]
+            foreach path [lrange $failing 0 [expr {$path_limit - 1}]] {
+                set endpoint [get_full_name [get_property $path endpoint]]
+                puts [format "eco: %s: %s %-4s %-5s %7.1f ps  %s to %s" $mode $when $corner $check \
+                    [get_property $path slack] [get_full_name [get_property $path startpoint]] $endpoint]
+            }
+            foreach path $failing {
+                dict lappend ends $check [get_full_name [get_property $path endpoint]]
+            }
+        }
+    }
+    dict for {check pins} $ends {
+        dict set ends $check [lsort -unique $pins]
+    }
+    return $ends
+}
+set misses [time_mode before]
+set setup_ends [dict get $misses setup]
+set hold_ends [dict get $misses hold]
+
+# Leave the database as it is when nothing fails
+if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} {
+    puts "eco: $mode: nothing fails at [join $::env(CORNERS) { or }], database unchanged"
+    exit
+}
+puts "eco: $mode: [llength $setup_ends] setup and [llength $hold_ends] hold endpoints fail, repairing"
+
+# Note each cell's master, so that new and resized cells can be told apart
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Take out the fillers and track the nets that change
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Repair setup first, then hold
+if {[llength $setup_ends] > 0} {
+    repair_timing -setup -setup_margin 0 -verbose
+}
+if {[llength $hold_ends] > 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+}
+
+# Buffer the hold endpoints that repair left
+# repair_timing can leave a few hold endpoints in each round (RSZ-0064). A buffer right
+# before the pin mends them, where the pin has setup slack to give.
+set buffer_master [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set extra 0
+foreach pin [dict get [time_mode repaired] hold] {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup < 50} {
+        puts [format "eco: %s: %s keeps its hold miss, only %.1f ps of setup slack" $mode $pin $setup]
+        continue
+    }
+    insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$extra -net_name eco_hold_net_$extra
+    incr extra
+}
+if {$extra > 0} {
+    puts "eco: $mode: $extra buffers put right before the remaining hold endpoints"
+}
+
+# Lock every cell that repair left as it was
+# Only new and resized cells move in legalization. The locked cells are set back to placed after.
+set touched 0
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr touched
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+if {$touched == 0} {
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: $mode: repair changed no cell, database unchanged"
+    exit
+}
+puts "eco: $mode: $touched new or resized cells"
+
+# Legalize the new and resized cells
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+
+# Route every net again from its guides
+# Read back from the database, the untouched wires gave the detailed router hundreds of
+# thousands of violations on nets far from any change, and it did not converge. Routing
+# every net from the global route, as the route stage does, keeps the untouched cells where
+# they are and costs one full detailed route.
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set drc_report $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt
+set route_arguments [list -output_drc $drc_report -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_arguments
+
+# Mend antennas on the rerouted nets
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
+
+# Check the routing
+set violations 0
+if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+    close $report
+}
+if {$violations > 0} {
+    utl::error FLW 601 "eco: $mode: $violations routing violations remain, see $drc_report"
+}
+if {![design_is_routed]} {
+    utl::error FLW 602 "eco: $mode: some nets are not routed"
+}
+
+# Fill the gaps and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the repaired database again
+extract $spef
+time_mode after
+
+# Save the stage
+orfs_write_db $database
+puts "eco: $mode: database changed"
