@@ -15,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: memories synth floorplan place cts grt route droute eco eco-bad final stage-report clock-report drop views views-bad picture check-withdrawn test-check-withdrawn outline-report
+.PHONY: memories synth floorplan place cts grt route droute eco eco-bad final stage-report clock-report drop views views-bad picture check-withdrawn check-withdrawn-final test-check-withdrawn outline-report
 
 memories: $(MEMORY_DIR)/macros.mk
 
@@ -134,6 +134,12 @@ final: memories
 # Fail if the synthesized netlist instantiates a withdrawn or unlisted memory
 check-withdrawn: synth
 	python3 scripts/check_withdrawn.py $(FLOW_RESULTS)/1_2_yosys.v \
+		--allowed $(MEMORY_DIR)/allowed_masters.txt --withdrawn $(MEMORY_DIR)/withdrawn_masters.txt
+
+# The same check on the final netlist
+check-withdrawn-final: memories
+	$(call FLOW_STAGE_INPUT,6_final.v,final)
+	python3 scripts/check_withdrawn.py $(FLOW_RESULTS)/6_final.v \
 		--allowed $(MEMORY_DIR)/allowed_masters.txt --withdrawn $(MEMORY_DIR)/withdrawn_masters.txt
 
 # The check must refuse a netlist that holds the withdrawn shape
