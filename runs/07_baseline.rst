@@ -10,8 +10,8 @@ Stage reached
 Synthesis, floorplan, placement, clock tree and global route with its second
 repair rebuilt from the committed files. Detailed routing was killed by the
 kernel's out-of-memory killer after 18 minutes (signal 9, 21 GB peak), while
-another detailed route of 23 GB and several drop analyses shared the
-machine's 47 GB. No final database, views or sign-off verdict came of it.
+the detailed route of an ECO trial (23 GB) and several drop analyses shared
+the machine's 47 GB. No final database, views or sign-off verdict came of it.
 
 =======================  ==========  ================================
 Stage                    Time        Figures

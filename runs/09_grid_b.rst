@@ -45,10 +45,31 @@ Worst paths (func)::
     FF hold  +4.0 ps  u_farrow.twice_zero_q[0][63] -> u_nco.slope_b_part_q[0][55]
     FF setup +252.8 ps u_reset_sync.release_q[1] -> iq_out_q[7]
 
-Hold now passes in every mode and corner: the second repair at global route
-(commit 44955b1) times the port budgets from the registers' mean arrival on
-routed estimates, as sign-off does, and the ``scan_in`` paths are mended
-there.
+Hold now passes in every mode and corner. The cause of run 06's misses on
+the ``scan_in`` paths (-56 ps) was a stale exception, not the repair. Run 06
+was synthesized before commit 3ede734 replaced the scan inputs'
+``set_false_path -hold -from [get_ports {scan_in[*]}]`` with zero-data
+budgets. The flow carries constraints from stage to stage in its own SDC
+files, and ``flow/post_cts.tcl`` sources the committed SDC on top of
+``3_place.sdc``, which adds and replaces constraints but removes none. Run
+06's ``6_final.sdc`` holds both the new budget and the old false path::
+
+    set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_rotator.delay_i_q[0][77]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+    set_false_path -hold -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}] [get_ports {scan_in[0]}] ...
+
+Timed against that SDC, ``report_checks -path_delay min -from scan_in[1]``
+finds no path; against the committed one it reads -57.1 ps at SS, as
+sign-off did. A build synthesized with the current constraints (this run,
+and run 07) repairs those paths like any other: ``hold10948`` and
+``hold9099`` stand before ``scan_in_buffer_0``. Commit 44955b1's second
+repair at global route reads the committed SDC afresh, but the repairs
+after the tree still start from the stage SDC, so a constraint change needs
+a new synthesis; every whole build here starts from one.
+
+The chains' first flops lie within 19 um of their ``scan_in`` pins on the
+south edge, except chain 0 (51 um), chain 8 (73 um) and chain 19, the
+``ring_clk`` chain, which starts under the ring pins 197 um away; a long
+port wire only adds hold margin.
 
 Sign-off lines that failed::
 
