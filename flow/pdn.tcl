@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 1 -max_rows 1
 
 # Reach the macros' M4 supply pins from M9
-# Five cuts a level: each macro draws about 7 mA through the stacks on its pins, and the
-# stack's M7 pad, across M7's direction, may be at most 0.64 um wide.
+# Four cuts a level: each macro draws about 7 mA through the stacks on its pins. Across M5
+# and M7 a pad must stay under 0.48 and 0.64 um and must not be an even multiple of the
+# layer's minimum width: four cuts at 0.114 um make 0.366 and 0.374 um.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -36,4 +37,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 # A halo of 0.1 um above and below keeps the stacks of the rail 0.27 um from a macro's edge.
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
     -halo {0.54 0.1 0.54 0.1}
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 5 -max_rows 1
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114 -max_columns 4 -max_rows 1
