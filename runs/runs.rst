@@ -17,6 +17,7 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 07     44955b1  Global route      -15.3 *   n/a       +7.1 *      0         n/a    n/a
 08     617d45a  Grid trials       n/a       n/a       n/a         n/a       n/a    n/a
 09     617d45a  Whole sign-off    +0.9      0         +4.0 FF     0         299    24,749 die
+10     a8d782b  Whole sign-off    +14.7     0         +0.8 FF     0         327    24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing after its second repair at global route, not
@@ -26,5 +27,6 @@ Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 ``04_first_signoff.rst``, ``05_rtl_freeze.rst``, ``06_signoff.rst``,
 ``07_baseline.rst`` (a fresh clone, stopped for memory in detailed
 routing), ``08_grid.rst`` (the drop of run 06 by segment, and the grids),
-``09_grid_b.rst`` (grid B routed and signed off).
+``09_grid_b.rst`` (grid B routed and signed off), ``10_signoff.rst``
+(``make signoff`` from a fresh clone, one DRC rule open).
 ``signoff.csv`` holds the figures of run 06, written by ``signoff run --record``.
