@@ -363,7 +363,7 @@ M8 to M9    A row of V8 cuts at 0.114 um pitch where a strap crosses
             a strap of its net
 Rails       A stack of one cut a level from M2 to M9 where a rail
             meets an M9 strap of its net, every 5.6 um along it
-SRAM pins   A stack of up to twelve cuts a level from each M4 pin to
+SRAM pins   A stack of up to four cuts a level from each M4 pin to
             every M9 strap of its net that crosses it
 ==========  =========================================================
 
@@ -413,11 +413,20 @@ E: as B, M8 of 0.27 um for VSS and     19.6 mV **  24.3 mV **
 global-route database of run 09 (grid B) with grid E rebuilt on it; grid B
 gave 18.0 and 25.8 mV there.
 
-Grid E is built: it gives the lower figure on the rail that limits. No grid
-tried meets 3% on VSS. The mesh takes 14 to 21 mV against its budget of
-12 mV, and M8 and M9 share that part about evenly, both at their limits
-(*Run 08*, in ``runs/``). The sign-off figure of the built grid is in the
-README's targets table.
+Grid E is built: it gives the lower figure on the rail that limits. Its
+SRAM stacks take four cuts a level, not twelve: wider M5 and M7 pads break
+the deck's width rules (runs 09 and 10). The macro grid's halo is 0.1 um
+above and below the SRAMs, so that the rail just outside a column keeps its
+stacks (run 09).
+
+With the workload's own power the sign-off ``ir`` check reads less than
+``make drop``, whose uniform activity loads the SRAM columns' neighbours
+more: grid B read 1.81% on VDD and 3.21% on VSS in run 09, and grid E 2.82%
+(19.7 mV, VSS) in run 10, within the 3% limit. In ``make drop`` the mesh
+takes 14 to 21 mV against its budget of 12 mV, M8 and M9 sharing it about
+evenly, both at their limits (*Run 08*, in ``runs/``), so the margin is
+small. The sign-off figure of the final database is in the README's
+targets table.
 
 Timing budget
 -------------
