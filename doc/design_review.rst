@@ -65,7 +65,7 @@ are named as in ``design.json``.
      - Feeding the drop analysis along every M9 strap hides the drop in the mesh.
      - medium
      - Each rail is fed at bump points on a 50 um pitch, given in the interface specification.
-     - Sign-off ``ir`` with the bump feed points (not yet run).
+     - Sign-off ``ir`` with the bump feed points: run 06 read 34.7% on VDD and 17.1% on VSS, which led to the derived grid of *Elche-PNI implementation plan* (Power); run 09 read 1.81% and 3.21%; run 11 1.96% and 2.78%.
    * - R11
      - The twiddle table faces west while its readers are east.
      - low
@@ -85,7 +85,7 @@ are named as in ``design.json``.
      - An asynchronously asserted reset reaches some port registers before a clock edge and not others, so a table write can hit a wrong word.
      - high
      - The asynchronous output only forces ports and crossing signals. Two further flops drive every synchronous reset and clock-gate enable.
-     - Sign-off ``crossings`` (the raw reset reaches only the reset synchronizers) and ``slack`` on the reset tree (not yet run).
+     - Sign-off ``crossings`` (the raw reset reaches only the reset synchronizers) and ``slack`` on the reset tree, both passing in runs 06, 09, 10 and 11.
    * - S3
      - The effect of ``sync`` in a cycle without a valid sample is open.
      - medium

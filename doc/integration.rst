@@ -10,8 +10,8 @@ it at chip level. What the block does at its ports is specified in
 *Elche-PNI interface*, and how it is built in *Elche-PNI implementation
 plan*.
 
-The block is **not signed off** yet. The README's status and targets table
-give the open items.
+The block is signed off (run 11). The README's status and targets table
+give its figures.
 
 Hand-off views
 --------------
@@ -94,9 +94,9 @@ Layer    Straps, as ``flow/pdn.tcl`` and ``flow/pdn_mesh.tcl`` make them
 =======  ===================================================================
 M9       1.8 um wide, VDD and VSS in turn 1.0 um apart, so each net repeats
          every 5.6 um across the block. These are the block's supply pins.
-M8       0.23 um wide on every rail line, of that rail's net, 0.04 um apart,
-         over the logic and the SRAMs alike, joined to every M9 strap of its
-         net that it crosses
+M8       On every rail line, of that rail's net: 0.27 um wide for VSS and
+         0.19 um for VDD, 0.04 um apart, over the logic and the SRAMs
+         alike, joined to every M9 strap of its net that it crosses
 M1, M2   Cell rails, reached from M9 by via stacks. The SRAMs' M4 supply
          pins are reached from M9 the same way.
 =======  ===================================================================
@@ -216,8 +216,11 @@ Pins                                                      Figure                
 
 Each figure is the worst of its pins. These figures, like the others on this
 page that name the views run, come from ``make views`` on the routed
-database in ``build/flow7``, which precedes sign-off, and are made again
-from the final database. Note that the model carries no derate, because
+database of commit 44955b1 (run 06's grid), not from the final database.
+The grid changed since, and the cells and the tree with it, so expect the
+final figures to differ by some picoseconds: read them from the Liberty
+models in the hand-off folder, which ``make signoff`` builds from the final
+database. Note that the model carries no derate, because
 ``write_timing_model`` sets derates aside, so apply the chip's own derates
 to its arcs. No port path starts or ends at an SRAM, so the SRAMs' extra
 derate does not enter the model. The model has no arcs on ``scan_en`` and
@@ -262,13 +265,12 @@ and the SRAM views it selects are in ``memories/``.
 Open items
 ----------
 
-- The block is not signed off. The README's status lists the open checks,
-  and the final views are made again from the closure's last database.
-- The static drop figure depends on the power grid, which is being
-  reworked. See the README's targets table. The database of the views run
-  was built with an earlier grid (M9 straps of 1.6 um, 8.64 um for each net,
-  and M8 straps that stopped at the SRAMs), so its abstract shows that
-  grid's straps, not the ones above.
+- The block is signed off (run 11, SIGNOFF PASS); the views of that run
+  are the hand-off. The port figures above come from an earlier database,
+  as said there.
+- The static drop is 1.96% on VDD and 2.78% on VSS (run 11) of the
+  specification's 3%, with the bump plan above; a drop at chip level adds
+  to it.
 - Timing through the SRAMs rests on their typical-only views, so the
   block's own slack figures are estimates. The model's port arcs do not
   pass through an SRAM.

@@ -94,8 +94,8 @@ Rebank results
 =======================================  =======================================================================
 Result                                   Figure
 =======================================  =======================================================================
-Mapped netlist holds no withdrawn shape  Not yet measured. ``make check-withdrawn`` on the final run's synthesis
-Final netlist holds no withdrawn shape   Not yet measured. The same check on the final run's netlist
-``FIGURE block_cycles``, RTL             2,450 cycles against 2,560 (run 06)
-``FIGURE block_cycles``, final netlist   Not yet measured. The workload bench run on the final netlist
+Mapped netlist holds no withdrawn shape  Pass: 10 x 128x64 and 4 x 256x32, no other memory (run 11)
+Final netlist holds no withdrawn shape   Pass, the same instances (``make check-withdrawn-final``, run 11)
+``FIGURE block_cycles``, RTL             2,450 cycles against 2,560 (run 11)
+``FIGURE block_cycles``, final netlist   2,450 cycles; all five bench runs equal the model (run 11)
 =======================================  =======================================================================

@@ -18,6 +18,7 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 08     617d45a  Grid trials       n/a       n/a       n/a         n/a       n/a    n/a
 09     617d45a  Whole sign-off    +0.9      0         +4.0 FF     0         299    24,749 die
 10     a8d782b  Whole sign-off    +14.7     0         +0.8 FF     0         327    24,749 die
+11     22a10fb  Release, PASS     +10.7     0         +3.7 FF     0         0      24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing after its second repair at global route, not
@@ -28,5 +29,7 @@ Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 ``07_baseline.rst`` (a fresh clone, stopped for memory in detailed
 routing), ``08_grid.rst`` (the drop of run 06 by segment, and the grids),
 ``09_grid_b.rst`` (grid B routed and signed off), ``10_signoff.rst``
-(``make signoff`` from a fresh clone, one DRC rule open).
-``signoff.csv`` holds the figures of run 06, written by ``signoff run --record``.
+(``make signoff`` from a fresh clone, one DRC rule open),
+``11_release.rst`` (release 1.0, SIGNOFF PASS).
+``signoff.csv`` holds the figures of run 09, written by ``signoff run
+--record``; runs 10 and 11 lie within its 2%.
