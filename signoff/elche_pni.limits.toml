@@ -90,3 +90,8 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 24749
+
+# Workload power at TT for release 1.1: 20% below release 1.0's 103.2 mW
+[[goal]]
+figure = "power_mw"
+max = 82.0
