@@ -91,3 +91,85 @@ are named as in ``design.json``.
      - medium
      - ``sync`` always takes effect. In a gap the next accepted sample uses PHASE_START and a fraction of zero.
      - Bench run ``stream`` (sync at random times, in gaps too).
+
+Release 1.1 power change
+------------------------
+
+The power change of release 1.1 (gated SRAM clocks, gated register groups
+and a planned clock tree) was reviewed in the same way before its RTL was
+changed. A first review of the power plan found P1 to P4, which the plan
+already carries. A reviewer with no part in the change, given the interface
+specification and the changed plan, then worked its cases and found Q1 to
+Q7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A register gate opened only on loads, reset and ``scan_en`` misses other state changes. With a mask write deferred in stage 1, a ring reset drops the core's synchronized request. The gated staging group gets no edge, keeps the access pending and later performs it with the old address and data.
+     - medium
+     - A gate's enable is the OR of every condition that changes a register of its group, the synchronized reset of the group's own domain, and ``scan_en``. An assertion on the ungated clock checks that the next state equals the present state while the gate is closed.
+     - Bench run ``resets`` (ring reset during a deferred mask write) on the RTL and the final netlist, with the assertions bound in the RTL runs.
+   * - P2
+     - A gate enable tied to 1 changes no port, so its mutant survives every functional test. An SRAM gate tied open is hidden because ``ce_in`` still decides the access.
+     - low
+     - An assertion checks that each gate is open only in a cycle with one of its conditions. The duty monitor prints each macro's access duty for comparison with the plan.
+     - ``make gate-bad`` (a register gate and an SRAM gate tied open, each caught by its assertion); ``make duty``; the sign-off mutant draws.
+   * - P3
+     - The power budget closed with no margin, because the bank duty was taken over the transform and not over the 2,560-cycle block period.
+     - low
+     - Duties over the block period, and a budget that needs at least 2 mW more from the tree and the register gates.
+     - Run 12 (measured duties against the plan); sign-off ``power`` with the goal of 82 mW.
+   * - P4
+     - A skew target above the timing budget's 30 ps gives back what a shorter tree gains in OCV, and hold at FF, the SRAM inputs included, must cover it.
+     - low
+     - The skew target is 30 ps, with at most 220 ps of insertion delay, both at SS.
+     - ``make clock-report`` at SS on the clock tree, global-route and final databases; sign-off setup at SS and hold at FF.
+   * - Q1
+     - An ``ICGx1`` gate cannot drive an SRAM clock pin. At 27 fF it gives 154 ps of delay and 314 ps of slew at SS, over the macro's 227 ps limit, and 202 ps at TT against the clock slew limit of 60 ps.
+     - high
+     - The SRAM wrappers use ``ICGx8DC`` (37 ps and 44 ps at SS), within 8 ps of the ``BUFx12`` that fed the pin in 1.0 at every corner.
+     - ``make clock-report`` (slew and offset at every SRAM pin at SS, TT and FF); sign-off ``clocks`` and ``electrical``.
+   * - Q2
+     - One transform gate serves 3,067 registers from the west edge to east of buffer B, so its branch needs a trunk of its own behind the gate and the tree reaches about seven levels, 250 to 290 ps.
+     - high
+     - Six transform gates on one enable, one for each unit, each at the centre of its registers. A register gate drives only tree buffers. The plan counts the levels of each branch.
+     - ``make clock-report`` at clock tree and global route (levels, insertion and skew for each branch).
+   * - Q3
+     - With about twenty gates, the plan did not say how gated branches are built and balanced. The sign-off command's notes record unlisted gated nets left without a tree and unbalanced branches with a trunk of one's own.
+     - medium
+     - The tree builder builds and balances every branch with its levels matched. Only the SRAM gates are hung afterwards, each at the level that lands its macro pin nearest its registers' mean.
+     - ``make clock-report`` for each gate branch; the 30 ps skew target.
+   * - Q4
+     - Nothing guards the rule that every reader registers ``rd_out`` only in the cycle after its access. The four-state run never reads an SRAM, and once the clock is gated no idle edge reaches the model, so a reader that captured late would pass every run.
+     - medium
+     - A run on a copy of the RTL with every SRAM gate's test enable tied high, so that the macros see every edge and the model's unknown word on idle edges, as in 1.0. All five bench runs must pass there.
+     - ``make sram-free-run``.
+   * - Q5
+     - The plan's clock and reset section said that the synchronized reset opens every gate, while the SRAM gates take only the access.
+     - low
+     - The section says that an SRAM gate opens only on an access and on ``scan_en``.
+     - This review.
+   * - Q6
+     - The ring node's capture registers cannot pay for a gate. At 50 MHz a register draws about 0.08 uW, so all 105 ring flops could save under 10 uW, while each gate adds a reset case, a scan case and a branch.
+     - low
+     - No gate on ``ring_clk``.
+     - Run 12 (ring node 9 uW in all).
+   * - Q7
+     - The 1.0 tree figures had two sources (45.5 ps of skew at sign-off, 84.2 ps in the clock report), and the stage of each measurement was not named.
+     - low
+     - The plan names run 11's sign-off figures as the baseline and the stage of each measurement.
+     - This review.
+
+Checked and found sound: the budget arithmetic (2 x 1.345 pJ at 1.06 GHz,
+duties over 2,560 cycles, 21.8 mW saved, about 2 uW for each gate), that
+every reader captures ``rd_out`` only after an access, the gate enable's
+setup and hold, the register-gate rule through each reset, ENABLE, ``sync``
+and block boundary, scan with every gate open, and the leaf fanout
+arithmetic against the buffer's table.

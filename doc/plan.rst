@@ -113,7 +113,8 @@ asynchronously and release on the clock. Their output forces the ports
 ``ring_in_ready``, ``ring_out_valid`` and ``iq_out_valid``, and the crossing
 signals ``req``, ``ack`` and ``alive``, low at once. Two more flops sample it
 and drive the synchronous reset of every other flop and the enable of every
-clock gate. No timing path therefore starts at a reset pin except into the
+clock gate in front of registers. An SRAM gate opens only on an access and
+on ``scan_en``, because a macro holds no state that a reset must clear. No timing path therefore starts at a reset pin except into the
 reset synchronizers, and a reset that falls just before a clock edge cannot
 clear some bits of a memory's port registers and not others.
 
@@ -266,6 +267,63 @@ closes with the skew included (+16.5 ps at SS), and hold repair takes up the
 spread, but a shallower free branch would save both the hold buffers and the
 delay. The timer's own ``report_clock_skew`` pairs registers with a clock
 gate's enable check, so it is not used for these figures.
+
+Release 1.1 tree
+~~~~~~~~~~~~~~~~
+
+The 1.0 tree clusters about 11 registers on a leaf, which is what the
+buffer's default capacitance limit allows, and then evens out the leaves
+with 586 dummy loads. Its 758 buffers and their wires draw 9.0 mW of the
+workload's 103.2 mW. The 1.1 tree is planned instead:
+
+- A trunk runs from the north-centre ``clk`` pin along the long axis, west
+  and east, so that no register is more than about 55 um from it across
+  and 110 um along.
+- Leaf fanout is set from ``BUFx12``'s drive at the clock slew target.
+  At SS the buffer reaches 56 ps of output slew at 46 fF and 32 ps at
+  23 fF. A register's clock pin is 0.46 fF, and at the core's density of
+  about 0.35 registers per um2 each register adds about 1.2 um of leaf
+  wire at 0.145 fF/um, so about 0.63 fF a register. A leaf load of
+  40 fF (about 50 ps at SS, and near 35 ps at TT against the sign-off
+  limit of 60 ps at typical) allows about 60 registers. The tree takes
+  about 30, leaving half the load for leaf wire that runs longer than the
+  estimate and for the slew that the wire resistance adds.
+- Every clock gate sits at the centre of the registers it drives, and each
+  SRAM gate beside its macro's clock pin, so that the gate adds one level
+  and no long wire. The transform's registers run from the noise unit at
+  the west edge to the overlap-add unit east of buffer B, so the 1.0
+  transform gate, which sat among all of them, is split into six gates on
+  one enable, one for each unit (transform control, noise, buffer A,
+  buffer B, butterfly, overlap-add). A register gate (``ICGx1``) drives
+  the tree builder's buffers below it, never a leaf of registers.
+- An SRAM gate drives the 25 fF macro clock pin itself, so it is
+  ``ICGx8DC``. At SS it gives 37 ps of delay and 44 ps of slew there,
+  within 8 ps of the ``BUFx12`` that fed the pin in 1.0 at every corner.
+  ``ICGx1`` would give 154 ps and 314 ps, over the macro's own slew
+  limit.
+- The tree builder builds every branch, the gated ones included, and
+  balances their levels. The SRAM gates are left out of the build and
+  hung afterwards on the level whose arrival, plus the gate's delay, lands
+  the macro pin nearest the mean of the registers that feed and capture
+  it.
+
+The planned depth from the pin is a trunk of two or three ``BUFx12``
+levels, one gate level where there is a gate, one distribution level and
+the leaf, six levels at most at 25 to 35 ps each at SS.
+- No dummy loads, unless a measured skew needs them.
+
+The targets, measured by ``make clock-report`` at SS on the clock tree and
+global-route databases while the tree is judged, and on the final database
+for the record, are at most 220 ps of insertion delay and at most 30 ps of
+skew, the timing budget's figure. Run 11 gave 313.9 ps and 45.5 ps at
+sign-off (its ``clock_latency_ns`` and ``clock_skew_ns``), and the
+clock-report table above, from an earlier database of the same flow, gives
+314.1 ps and 84.2 ps. Skew costs every path in full,
+while less insertion delay only takes OCV off paths whose registers share
+little of the tree, so skew is never traded for insertion delay. Hold at
+FF, the SRAM inputs' 50 ps included, must cover whatever skew remains.
+Each tree is judged at clock tree synthesis and global route, before
+detailed routing.
 
 Power
 -----
@@ -427,6 +485,95 @@ takes 14 to 21 mV against its budget of 12 mV, M8 and M9 sharing it about
 evenly, both at their limits (*Run 08*, in ``runs/``), so the margin is
 small. The sign-off figure of the final database is in the README's
 targets table.
+
+Workload power
+--------------
+
+Release 1.0 draws 103.2 mW on the sign-off workload at TT (R = 10, full
+input rate, 17.2 us from 90.8 us, after the table loads), by the sign-off
+power check of run 11. Release 1.1 brings this to at most 82 mW, the
+specification's goal, at the same period, corners, outline, bump feed and
+workload, with the function unchanged cycle for cycle.
+
+=====================================================  ========
+Group in run 11                                        Power
+=====================================================  ========
+SRAM clock pins, 14 x 2.85 mW                          39.9 mW
+SRAM leakage and data pins                             1.9 mW
+SRAM power of the specification (10 x 2.0 + 4 x 1.8)   27.2 mW
+Clock network (758 BUFx12, 586 dummy loads, 3 gates)   9.0 mW
+Registers (6,904)                                      12.2 mW
+Combinational logic                                    12.8 mW
+Total                                                  103.2 mW
+=====================================================  ========
+
+The kit's SRAM view charges 1.345 pJ on every clock edge, whether ``ce_in``
+is high or not, so each macro draws 2.85 mW at 1.06 GHz even when it is
+idle. Cell leakage at TT is 0.1 mW in all, so a threshold swap gains
+nothing. *Run 12* splits the figure by instance and unit.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock with a ``pni_clock_gate`` whose
+enable is the wrapper's ``read | write`` and whose test enable is
+``scan_en``. The gate sits beside the macro's clock pin. Its clock input is
+taken from the register tree one gate delay ahead of the registers that
+feed and capture the macro, so the macro pin stays balanced with them as in
+release 1.0. A macro's clock power then follows its access duty.
+
+The stopped macro holds ``rd_out`` where the behavioural model gives an
+unknown word on an idle edge. This is safe because every reader uses
+``rd_out`` only in the cycle after its access. Most readers also register
+it only then. The butterfly's twiddle word and the oscillator's table words
+register it in every cycle and use it only after an access, so a held word
+changes no result, only how often the registers behind them toggle. A four-state run no longer
+shows a read of a stale word, which *Elche-PNI verification* lists.
+
+The saving is measured against the kit's view. A compiled SRAM that stops
+its own clock when ``ce_in`` is low would save less.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+Register groups that load in few cycles of the workload get a gate of their
+own: the register file's coefficients and table staging and counters that
+hold between blocks. A group is chosen from its measured load duty and kept
+only when it saves more than its gate and the tree branch that the gate
+adds. The ring node's capture registers fail that rule: at 50 MHz a
+register's clock pin draws about 0.08 uW, so all 105 ring flops together
+could save under 10 uW.
+
+A gate's enable is the OR of every condition that changes a register of its
+group (loads, clears, restarts, and the drop of a waiting access when the
+synchronized request falls), the synchronized reset of the group's own
+clock domain, and ``scan_en``. Two assertions on the ungated clock guard
+each group. The first checks that the next state equals the present state
+whenever the gate is closed. The second checks that the gate is open only
+in a cycle with one of its conditions, so that a gate tied open fails the
+testbench.
+
+Budget
+~~~~~~
+
+Duties are taken over the 2,560-cycle block period at R = 10, not over the
+transform alone. A macro saves 2.85 mW times its idle fraction.
+
+==========================  =================  ========  ==========
+Macros                      Accesses a block   Duty      Saving
+==========================  =================  ========  ==========
+Eight transform banks       1,024 each         40%       13.7 mW
+``u_obuf_phase``            64 + 64            5%        2.7 mW
+``u_obuf_tail``             128 + 128          10%       2.6 mW
+``u_mask``                  256                10%       2.6 mW
+``u_twiddle``               2,304              90%       0.3 mW
+``u_sine_a``, ``u_sine_b``  2,560              100%      0
+All                                                      21.8 mW
+==========================  =================  ========  ==========
+
+SRAM gating alone leaves 81.4 mW, 0.6 mW under the goal. The planned clock
+tree (see *Clock tree*) and the register gates must bring at least 2 mW
+more, net of the gates' own power, which leaves about 2.5 mW of margin.
 
 Timing budget
 -------------
