@@ -105,6 +105,7 @@ module elche_pni
     .clk               (clk),
     .reset             (reset),
     .reset_async_n     (reset_async_n),
+    .test_enable       (scan_en),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -200,6 +201,7 @@ module elche_pni
 
   pni_sram_128x64 u_obuf_phase (
     .clk        (clk),
+    .test_enable (scan_en),
     .read       (farrow_read),
     .write      (phase_write),
     .address    (phase_port_address),
@@ -258,6 +260,7 @@ module elche_pni
 
   pni_sram_256x32 u_sine_a (
     .clk        (clk),
+    .test_enable (scan_en),
     .read       (sine_a_port_read),
     .write      (sine_port_write),
     .address    (sine_a_port_address),
@@ -267,6 +270,7 @@ module elche_pni
 
   pni_sram_256x32 u_sine_b (
     .clk        (clk),
+    .test_enable (scan_en),
     .read       (sine_b_port_read),
     .write      (sine_port_write),
     .address    (sine_b_port_address),
@@ -320,15 +324,57 @@ module elche_pni
   assign iq_out_i = out_i & {16{iq_out_valid}};
   assign iq_out_q = out_q & {16{iq_out_valid}};
 
-  // Transform clock gate
+  // Transform clock gates
+  // One gate for each unit, all on the same enable, so that each gate sits among its own
+  // registers and the tree below it stays local.
   logic xform_clock_enable;
-  logic xform_clk;
+  logic xform_clk_control;
+  logic xform_clk_noise;
+  logic xform_clk_buffer_a;
+  logic xform_clk_buffer_b;
+  logic xform_clk_butterfly;
+  logic xform_clk_overlap;
 
-  pni_clock_gate u_xform_clock_gate (
+  pni_clock_gate u_xform_gate_control (
     .clk         (clk),
     .enable      (xform_clock_enable),
     .test_enable (scan_en),
-    .gated_clk   (xform_clk)
+    .gated_clk   (xform_clk_control)
+  );
+
+  pni_clock_gate u_xform_gate_noise (
+    .clk         (clk),
+    .enable      (xform_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (xform_clk_noise)
+  );
+
+  pni_clock_gate u_xform_gate_buffer_a (
+    .clk         (clk),
+    .enable      (xform_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (xform_clk_buffer_a)
+  );
+
+  pni_clock_gate u_xform_gate_buffer_b (
+    .clk         (clk),
+    .enable      (xform_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (xform_clk_buffer_b)
+  );
+
+  pni_clock_gate u_xform_gate_butterfly (
+    .clk         (clk),
+    .enable      (xform_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (xform_clk_butterfly)
+  );
+
+  pni_clock_gate u_xform_gate_overlap (
+    .clk         (clk),
+    .enable      (xform_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (xform_clk_overlap)
   );
 
   // Transform sequencer
@@ -349,7 +395,7 @@ module elche_pni
   logic xform_window_valid;
 
   pni_xform_ctrl u_xform_ctrl (
-    .clk              (xform_clk),
+    .clk              (xform_clk_control),
     .reset            (reset),
     .enable           (enable),
     .block_request    (block_request),
@@ -392,6 +438,7 @@ module elche_pni
 
   pni_sram_256x32 u_mask (
     .clk        (clk),
+    .test_enable (scan_en),
     .read       (mask_port_read),
     .write      (mask_port_write),
     .address    (mask_port_address),
@@ -413,6 +460,7 @@ module elche_pni
 
   pni_sram_256x32 u_twiddle (
     .clk        (clk),
+    .test_enable (scan_en),
     .read       (twiddle_port_read),
     .write      (twiddle_port_write),
     .address    (twiddle_port_address),
@@ -425,8 +473,9 @@ module elche_pni
   logic [2*pni_pkg::XFORM_WIDTH-1:0] noise_v;
 
   pni_noise u_noise (
-    .clk            (xform_clk),
+    .clk            (xform_clk_noise),
     .reset          (reset),
+    .test_enable    (scan_en),
     .enable         (enable),
     .restart        (xform_restart),
     .stage1_window  (stage1_window),
@@ -446,8 +495,9 @@ module elche_pni
   logic [2*pni_pkg::XFORM_WIDTH-1:0] xbuf_b_v;
 
   pni_xbuf u_xbuf_a (
-    .clk             (xform_clk),
+    .clk             (xform_clk_buffer_a),
     .reset           (reset),
+    .test_enable     (scan_en),
     .read            (xbuf_a_read),
     .read_address_u  (xbuf_read_address_u),
     .read_address_v  (xbuf_read_address_v),
@@ -461,8 +511,9 @@ module elche_pni
   );
 
   pni_xbuf u_xbuf_b (
-    .clk             (xform_clk),
+    .clk             (xform_clk_buffer_b),
     .reset           (reset),
+    .test_enable     (scan_en),
     .read            (xbuf_b_read),
     .read_address_u  (xbuf_read_address_u),
     .read_address_v  (xbuf_read_address_v),
@@ -479,7 +530,7 @@ module elche_pni
   logic signed [16:0] window_cosine;
 
   pni_butterfly u_butterfly (
-    .clk               (xform_clk),
+    .clk               (xform_clk_butterfly),
     .buffer_a_u        (xbuf_a_u),
     .buffer_a_v        (xbuf_a_v),
     .buffer_b_u        (xbuf_b_u),
@@ -502,8 +553,9 @@ module elche_pni
   logic [63:0] tail_read_data;
 
   pni_ola u_ola (
-    .clk                 (xform_clk),
+    .clk                 (xform_clk_overlap),
     .reset               (reset),
+    .test_enable         (scan_en),
     .enable              (enable),
     .restart             (xform_restart),
     .window_valid        (xform_window_valid),
@@ -522,7 +574,8 @@ module elche_pni
   );
 
   pni_sram_128x64 u_obuf_tail (
-    .clk        (xform_clk),
+    .clk        (xform_clk_overlap),
+    .test_enable (scan_en),
     .read       (tail_read),
     .write      (tail_write),
     .address    (tail_address),

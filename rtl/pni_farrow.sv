@@ -166,32 +166,53 @@ module pni_farrow
   assign phase_read = read_q & ~phase_write;
   assign phase_read_address = read_address_q;
 
+  // Word group clock
+  // The words and the fetch addresses change only at a fetch, a word crossing, an arriving
+  // word and while clear, which also holds the reset.
+  logic word_clock_enable;
+  logic word_clk;
+
+  assign word_clock_enable = clear | fetch | cross_word | read_done_q;
+
+  pni_clock_gate u_word_clock_gate (
+    .clk         (gated_clk),
+    .enable      (word_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (clear) begin
       word_count_q <= 2'd1;
       read_q <= 1'b0;
       read_done_q <= 1'b0;
-      fetch_address_q <= 7'd0;
     end else begin
       word_count_q <= word_slot + 2'(read_done_q);
       read_done_q <= phase_read;
       if (fetch) begin
         read_q <= 1'b1;
-        fetch_address_q <= fetch_address_q + 7'd1;
       end else if (!read_waits) begin
         read_q <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge word_clk) begin
+    if (clear) begin
+      fetch_address_q <= 7'd0;
+    end else if (fetch) begin
+      fetch_address_q <= fetch_address_q + 7'd1;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
     if (fetch) begin
       read_address_q <= fetch_address_q;
     end
   end
 
   // Shift the words when P(n - 1) moves to the next word, then take the arriving word
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge word_clk) begin
     if (cross_word) begin
       word_q[0] <= word_q[1];
       word_q[1] <= word_q[2];
@@ -395,6 +416,8 @@ module pni_farrow
   always @(posedge gated_clk) begin
     if (!reset) begin
       window_loaded: assert (!interpolate || position_q[1:0] == 2'd0 || word_count_q >= 2'd2);
+      word_held: assert (word_clock_enable === 1'b1 || test_enable === 1'b1 || (!fetch && !cross_word && !read_done_q && (!clear || fetch_address_q === 7'd0)));
+      word_needed: assert (word_clock_enable !== 1'b1 || clear || fetch || cross_word || read_done_q);
     end
   end
 

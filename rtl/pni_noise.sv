@@ -7,6 +7,7 @@ module pni_noise
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_enable,
   input  logic                 enable,
   input  logic                 restart,
   input  logic                 stage1_window,
@@ -23,6 +24,23 @@ module pni_noise
 
   assign clear = reset | ~enable;
 
+  // Stage-1 group clock
+  // The mask counter, the mask words and the LFSRs change only in stage 1, at a restart and
+  // while clear, which also holds the reset.
+  logic stage1_clock_enable;
+  logic stage1_clk;
+  logic loaded_q;
+  logic captured_q;
+
+  assign stage1_clock_enable = clear | restart | stage1_window | loaded_q | captured_q;
+
+  pni_clock_gate u_stage1_clock_gate (
+    .clk         (clk),
+    .enable      (stage1_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stage1_clk)
+  );
+
   // Load mask port
   // Word t is loaded at an even edge of the window and word t + 128 at the next one.
   logic [7:0] mask_count_q;
@@ -30,9 +48,15 @@ module pni_noise
   always_ff @(posedge clk) begin
     if (clear) begin
       mask_read <= 1'b0;
-      mask_count_q <= '0;
     end else begin
       mask_read <= stage1_window;
+    end
+  end
+
+  always_ff @(posedge stage1_clk) begin
+    if (clear) begin
+      mask_count_q <= '0;
+    end else begin
       mask_count_q <= mask_count_q + 8'(stage1_window);
     end
   end
@@ -43,9 +67,7 @@ module pni_noise
 
   // Follow each read to its capture
   logic read_upper_q;
-  logic loaded_q;
   logic loaded_upper_q;
-  logic captured_q;
   logic captured_upper_q;
   logic pair_high_q;
 
@@ -70,7 +92,7 @@ module pni_noise
   // Capture mask word
   logic [31:0] mask_word_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     if (loaded_q) begin
       mask_word_q <= mask_read_data;
     end
@@ -84,7 +106,7 @@ module pni_noise
   logic [15:0] magnitude_high_q;
   logic magnitude_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     if (captured_q && !captured_upper_q) begin
       staging_q <= mask_word_q;
     end else if (captured_q && captured_upper_q) begin
@@ -120,16 +142,23 @@ module pni_noise
   endfunction
 
   // Step LFSRs once per stage-1 butterfly
-  logic [30:0] lfsr_q [16];
+  logic [15:0][30:0] lfsr_q;
+  logic [15:0][30:0] lfsr_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int j = 0; j < 16; j++) begin
       if (reset || restart) begin
-        lfsr_q[j] <= seed(j);
+        lfsr_next[j] = seed(j);
       end else if (captured_q) begin
-        lfsr_q[j] <= leap(lfsr_q[j]);
+        lfsr_next[j] = leap(lfsr_q[j]);
+      end else begin
+        lfsr_next[j] = lfsr_q[j];
       end
     end
+  end
+
+  always_ff @(posedge stage1_clk) begin
+    lfsr_q <= lfsr_next;
   end
 
   // Sum four uniforms per component
@@ -187,6 +216,15 @@ module pni_noise
     end else begin
       noise_u <= {bin_field[1], bin_field[0]};
       noise_v <= {bin_field[3], bin_field[2]};
+    end
+  end
+
+  // Check the stage-1 group on the ungated clock
+  // A closed gate must hold every register of the group, and an open one needs a reason.
+  always @(posedge clk) begin
+    if (!reset) begin
+      stage1_held: assert (stage1_clock_enable === 1'b1 || test_enable === 1'b1 || (lfsr_next === lfsr_q && (clear ? 8'd0 : mask_count_q + 8'(stage1_window)) === mask_count_q && (!loaded_q || mask_read_data === mask_word_q) && !captured_q));
+      stage1_needed: assert (stage1_clock_enable !== 1'b1 || clear || restart || stage1_window || loaded_q || captured_q);
     end
   end
 

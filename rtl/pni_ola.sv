@@ -7,6 +7,7 @@ module pni_ola
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_enable,
   input  logic                 enable,
   input  logic                 restart,
   input  logic                 window_valid,
@@ -42,12 +43,28 @@ module pni_ola
     end
   end
 
+  // Stage-9 group clock
+  // The counters, the tail address and the captured words change only while samples pass the
+  // counting stages and while clear, which also holds the reset.
+  logic stage9_clock_enable;
+  logic stage9_clk;
+  logic tail_loaded_q;
+
+  assign stage9_clock_enable = clear | valid_q[7] | valid_q[9] | valid_q[10] | tail_loaded_q;
+
+  pni_clock_gate u_stage9_clock_gate (
+    .clk         (clk),
+    .enable      (stage9_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stage9_clk)
+  );
+
   // Count samples at the tail read, tail write and phase stages
   logic [7:0] read_count_q;
   logic [7:0] write_count_q;
   logic [7:0] phase_count_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage9_clk) begin
     if (clear) begin
       read_count_q <= '0;
       write_count_q <= '0;
@@ -174,7 +191,7 @@ module pni_ola
   // Let a write mask a read, which only a random start can bring together
   assign tail_read = tail_read_q & ~tail_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage9_clk) begin
     if (read_slot) begin
       tail_address <= read_count_q[7:1];
     end else if (write_slot) begin
@@ -185,7 +202,6 @@ module pni_ola
   assign tail_write_data = {new_tail_q, new_tail_hold_q};
 
   // Capture old tails
-  logic tail_loaded_q;
   logic [63:0] tail_word_q;
   logic signed [31:0] old_tail;
 
@@ -197,7 +213,7 @@ module pni_ola
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage9_clk) begin
     if (tail_loaded_q) begin
       tail_word_q <= tail_read_data;
     end
@@ -219,7 +235,7 @@ module pni_ola
   logic phase_write_q;
   logic phase_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage9_clk) begin
     if (valid_q[10]) begin
       phase_write_data <= {phase_sample, phase_write_data[63:16]};
     end
@@ -242,5 +258,14 @@ module pni_ola
   // Stop writing as soon as enable falls
   assign phase_write = phase_write_q & enable;
   assign phase_done = phase_write & phase_last_q;
+
+  // Check the stage-9 group on the ungated clock
+  // A closed gate must hold every register of the group, and an open one needs a reason.
+  always @(posedge clk) begin
+    if (!reset) begin
+      stage9_held: assert (stage9_clock_enable === 1'b1 || test_enable === 1'b1 || (read_count_q + 8'(valid_q[7]) === read_count_q && write_count_q + 8'(valid_q[9]) === write_count_q && phase_count_q + 8'(valid_q[10]) === phase_count_q && !read_slot && !write_slot && (!tail_loaded_q || tail_read_data === tail_word_q) && (!valid_q[10] || {phase_sample, phase_write_data[63:16]} === phase_write_data)));
+      stage9_needed: assert (stage9_clock_enable !== 1'b1 || clear || valid_q[7] || valid_q[9] || valid_q[10] || tail_loaded_q);
+    end
+  end
 
 endmodule

@@ -6,6 +6,7 @@ module pni_regs
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_async_n,
+  input  logic          test_enable,
   input  logic          request,
   input  logic          request_write,
   input  logic [9:0]    request_address,
@@ -58,13 +59,35 @@ module pni_regs
     .q   (request_sync)
   );
 
+  // Access group clock
+  // The gate opens in every cycle that moves the handshake. That includes the drop of a
+  // deferred mask access when the synchronized request falls, since a missed drop would
+  // perform the access later with the old address and data.
+  logic access_clock_enable;
+  logic access_clk;
+  logic leave_wait;
+  logic capture;
+  logic drop;
+  logic advance;
+  logic table_start;
+  logic finish;
+  logic release_acknowledge;
+
+  assign access_clock_enable = reset | leave_wait | capture | drop | advance | table_start | finish | release_acknowledge | table_access;
+
+  pni_clock_gate u_access_clock_gate (
+    .clk         (clk),
+    .enable      (access_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
   // Captured request
   logic captured_write_q;
   logic [9:0] captured_address_q;
   logic [31:0] captured_data_q;
-  logic capture;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (capture) begin
       captured_write_q <= request_write;
       captured_address_q <= request_address;
@@ -123,17 +146,19 @@ module pni_regs
   logic acknowledge_q;
   logic acknowledge_next;
   logic alive_q;
-  logic finish;
   logic finish_error;
   logic [31:0] finish_data;
-  logic table_start;
   logic register_write;
 
   always_comb begin
     state_next = state_q;
     phase_next = phase_q;
     acknowledge_next = acknowledge_q;
+    leave_wait = 1'b0;
     capture = 1'b0;
+    drop = 1'b0;
+    advance = 1'b0;
+    release_acknowledge = 1'b0;
     finish = 1'b0;
     finish_error = 1'b0;
     finish_data = 32'd0;
@@ -142,6 +167,7 @@ module pni_regs
     case (state_q)
       WAIT_REQ_LOW: begin
         if (!request_sync) begin
+          leave_wait = 1'b1;
           state_next = IDLE;
         end
       end
@@ -154,9 +180,11 @@ module pni_regs
       end
       ACCESS: begin
         if (!request_sync) begin
+          drop = 1'b1;
           phase_next = TABLE_NONE;
           state_next = IDLE;
         end else if (phase_q == TABLE_LOADED) begin
+          advance = 1'b1;
           phase_next = TABLE_ACTED;
         end else if (phase_q == TABLE_ACTED) begin
           finish = 1'b1;
@@ -193,6 +221,7 @@ module pni_regs
       end
       ACK: begin
         if (!request_sync) begin
+          release_acknowledge = 1'b1;
           acknowledge_next = 1'b0;
           state_next = IDLE;
         end
@@ -203,16 +232,22 @@ module pni_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       state_q <= WAIT_REQ_LOW;
       phase_q <= TABLE_NONE;
       acknowledge_q <= 1'b0;
-      alive_q <= 1'b0;
     end else begin
       state_q <= state_next;
       phase_q <= phase_next;
       acknowledge_q <= acknowledge_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alive_q <= 1'b0;
+    end else begin
       alive_q <= 1'b1;
     end
   end
@@ -223,7 +258,7 @@ module pni_regs
 
   // Response word
   // Neither reset clears it, and it changes only when an access ends.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (finish) begin
       response_error <= finish_error;
       response_data <= finish_data;
@@ -231,7 +266,7 @@ module pni_regs
   end
 
   // Table port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       table_access <= 1'b0;
     end else begin
@@ -239,7 +274,7 @@ module pni_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (table_start) begin
       table_select <= table_select_t'(table_number);
       table_write <= captured_write_q;
@@ -248,50 +283,130 @@ module pni_regs
     end
   end
 
-  // Control registers
+  // Control group clock
+  // Coefficient writes, STATUS clears and underflows are the only changes outside reset.
   logic [7:0] write_select;
+  logic coefficient_write;
+  logic status_clear;
+  logic control_clock_enable;
+  logic control_clk;
 
   assign write_select = register_write ? captured_address_q[7:0] : 8'hFF;
+  assign status_clear = write_select == ADDR_STATUS[7:0];
+  assign control_clock_enable = reset | coefficient_write | status_clear | underflow;
 
-  always_ff @(posedge clk) begin
+  pni_clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (control_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  // Next control values
+  logic enable_next;
+  logic [31:0] freq_next;
+  logic [31:0] phase_start_next;
+  logic [24:0] step_next;
+  logic [31:0] matrix_i_next;
+  logic [31:0] matrix_q_next;
+  logic [31:0] dc_next;
+
+  always_comb begin
+    enable_next = enable;
+    freq_next = freq;
+    phase_start_next = phase_start;
+    step_next = step;
+    matrix_i_next = matrix_i;
+    matrix_q_next = matrix_q;
+    dc_next = dc;
+    coefficient_write = 1'b0;
+    case (write_select)
+      ADDR_CTRL[7:0]: begin
+        coefficient_write = 1'b1;
+        enable_next = captured_data_q[0];
+      end
+      ADDR_FREQ[7:0]: begin
+        coefficient_write = 1'b1;
+        freq_next = captured_data_q;
+      end
+      ADDR_PHASE_START[7:0]: begin
+        coefficient_write = 1'b1;
+        phase_start_next = captured_data_q;
+      end
+      ADDR_STEP[7:0]: begin
+        coefficient_write = 1'b1;
+        step_next = captured_data_q[24:0];
+      end
+      ADDR_MATRIX_I[7:0]: begin
+        coefficient_write = 1'b1;
+        matrix_i_next = captured_data_q;
+      end
+      ADDR_MATRIX_Q[7:0]: begin
+        coefficient_write = 1'b1;
+        matrix_q_next = captured_data_q;
+      end
+      ADDR_DC[7:0]: begin
+        coefficient_write = 1'b1;
+        dc_next = captured_data_q;
+      end
+      default: begin
+      end
+    endcase
     if (reset) begin
-      enable <= 1'b0;
-      freq <= 32'd0;
-      phase_start <= 32'd0;
-      step <= STEP_RESET;
-      matrix_i <= MATRIX_I_RESET;
-      matrix_q <= MATRIX_Q_RESET;
-      dc <= 32'd0;
-    end else begin
-      case (write_select)
-        ADDR_CTRL[7:0]: enable <= captured_data_q[0];
-        ADDR_FREQ[7:0]: freq <= captured_data_q;
-        ADDR_PHASE_START[7:0]: phase_start <= captured_data_q;
-        ADDR_STEP[7:0]: step <= captured_data_q[24:0];
-        ADDR_MATRIX_I[7:0]: matrix_i <= captured_data_q;
-        ADDR_MATRIX_Q[7:0]: matrix_q <= captured_data_q;
-        ADDR_DC[7:0]: dc <= captured_data_q;
-        default: begin
-        end
-      endcase
+      enable_next = 1'b0;
+      freq_next = 32'd0;
+      phase_start_next = 32'd0;
+      step_next = STEP_RESET;
+      matrix_i_next = MATRIX_I_RESET;
+      matrix_q_next = MATRIX_Q_RESET;
+      dc_next = 32'd0;
+    end
+  end
+
+  // Control registers
+  always_ff @(posedge control_clk) begin
+    enable <= enable_next;
+    freq <= freq_next;
+    phase_start <= phase_start_next;
+    step <= step_next;
+    matrix_i <= matrix_i_next;
+    matrix_q <= matrix_q_next;
+    dc <= dc_next;
+  end
+
+  // Next underflow status
+  // A STATUS write wins over the count from the sample taken just before it.
+  logic underflow_next;
+  logic [31:0] underflow_count_next;
+
+  always_comb begin
+    underflow_next = underflow_q;
+    underflow_count_next = underflow_count_q;
+    if (reset || status_clear) begin
+      underflow_next = 1'b0;
+      underflow_count_next = 32'd0;
+    end else if (underflow) begin
+      underflow_next = 1'b1;
+      if (underflow_count_q != 32'hFFFF_FFFF) begin
+        underflow_count_next = underflow_count_q + 32'd1;
+      end
     end
   end
 
   // Underflow status
-  // A STATUS write wins over the count from the sample taken just before it.
-  logic status_clear;
+  always_ff @(posedge control_clk) begin
+    underflow_q <= underflow_next;
+    underflow_count_q <= underflow_count_next;
+  end
 
-  assign status_clear = write_select == ADDR_STATUS[7:0];
-
-  always_ff @(posedge clk) begin
-    if (reset || status_clear) begin
-      underflow_q <= 1'b0;
-      underflow_count_q <= 32'd0;
-    end else if (underflow) begin
-      underflow_q <= 1'b1;
-      if (underflow_count_q != 32'hFFFF_FFFF) begin
-        underflow_count_q <= underflow_count_q + 32'd1;
-      end
+  // Check the gated groups on the ungated clock
+  // A closed gate must hold every register of its group, and an open one needs a reason.
+  always @(posedge clk) begin
+    if (!reset) begin
+      access_held: assert (access_clock_enable === 1'b1 || test_enable === 1'b1 || (state_next === state_q && phase_next === phase_q && acknowledge_next === acknowledge_q && table_start === table_access && (!capture || {request_write, request_address, request_data} === {captured_write_q, captured_address_q, captured_data_q}) && (!finish || {finish_error, finish_data} === {response_error, response_data}) && (!table_start || {table_number, captured_write_q, captured_address_q[7:0], captured_data_q} === {table_select, table_write, table_address, table_write_data})));
+      access_needed: assert (access_clock_enable !== 1'b1 || leave_wait || capture || drop || advance || table_start || finish || release_acknowledge || table_access);
+      control_held: assert (control_clock_enable === 1'b1 || test_enable === 1'b1 || ({enable_next, freq_next, phase_start_next, step_next, matrix_i_next, matrix_q_next, dc_next, underflow_next, underflow_count_next} === {enable, freq, phase_start, step, matrix_i, matrix_q, dc, underflow_q, underflow_count_q}));
+      control_needed: assert (control_clock_enable !== 1'b1 || coefficient_write || status_clear || underflow);
     end
   end
 

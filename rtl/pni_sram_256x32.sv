@@ -2,6 +2,7 @@
 
 module pni_sram_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,19 +10,35 @@ module pni_sram_256x32 (
   output logic [31:0] read_data
 );
 
+  // Stop the macro clock in idle cycles
+  logic access;
+  logic gated_clk;
+
+  assign access = read | write;
+
+  pni_clock_gate #(
+    .DRIVE (8)
+  ) u_clock_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   // Macro
   fakeram7_256x32 u_ram (
-    .clk     (clk),
-    .ce_in   (read | write),
+    .clk     (gated_clk),
+    .ce_in   (access),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
 
-  // Check single port use
+  // Check single port use and the gate
   always @(posedge clk) begin
     single_port: assert (!(read === 1'b1 && write === 1'b1));
+    sram_gate_needed: assert (access !== 1'b1 || read === 1'b1 || write === 1'b1);
   end
 
 endmodule

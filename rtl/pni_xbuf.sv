@@ -7,6 +7,7 @@ module pni_xbuf
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_enable,
   input  logic                 read,
   input  logic [8:0]           read_address_u,
   input  logic [8:0]           read_address_v,
@@ -95,6 +96,7 @@ module pni_xbuf
   // Banks
   pni_sram_128x64 bank0 (
     .clk        (clk),
+    .test_enable (test_enable),
     .read       (bank_read[0]),
     .write      (port_write_q[0]),
     .address    (port_address_q[0]),
@@ -104,6 +106,7 @@ module pni_xbuf
 
   pni_sram_128x64 bank1 (
     .clk        (clk),
+    .test_enable (test_enable),
     .read       (bank_read[1]),
     .write      (port_write_q[1]),
     .address    (port_address_q[1]),
@@ -113,6 +116,7 @@ module pni_xbuf
 
   pni_sram_128x64 bank2 (
     .clk        (clk),
+    .test_enable (test_enable),
     .read       (bank_read[2]),
     .write      (port_write_q[2]),
     .address    (port_address_q[2]),
@@ -122,6 +126,7 @@ module pni_xbuf
 
   pni_sram_128x64 bank3 (
     .clk        (clk),
+    .test_enable (test_enable),
     .read       (bank_read[3]),
     .write      (port_write_q[3]),
     .address    (port_address_q[3]),

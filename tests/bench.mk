@@ -21,10 +21,15 @@ vectors:
 	$(PYTHON) tests/cases/scenarios.py
 
 # Write a behavioural clock gate, because the kit's model needs timing checks to work
-$(BENCH_CELLS):
+$(BENCH_CELLS): tests/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic open;' \
+	  '  always_latch if (!CLK) open = ENA | SE;' \
+	  '  assign GCLK = CLK & open;' \
+	  'endmodule' \
+	  'module ICGx8DC_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
 	  '  logic open;' \
 	  '  always_latch if (!CLK) open = ENA | SE;' \
 	  '  assign GCLK = CLK & open;' \
