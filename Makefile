@@ -14,6 +14,10 @@ include tests/netlist.mk
 # Continuous integration and own target checks
 -include tests/checks.mk
 
+# Register gate checks
+-include tests/gates.mk
+-include tests/duty.mk
+
 # Whole sign-off from a clean build
 .PHONY: signoff
 SIGNOFF_RESULTS = build/flow/results/asap7/elche_pni/base
