@@ -70,6 +70,11 @@ check-demos:
 	@$(MAKE) --no-print-directory test-check-withdrawn
 	@$(MAKE) --no-print-directory fourstate-bad
 	@$(MAKE) --no-print-directory scan-shift-bad
+	@$(MAKE) --no-print-directory power-split-bad
+	@$(MAKE) --no-print-directory gate-bad
+	@$(MAKE) --no-print-directory sram-free-run
+	@$(MAKE) --no-print-directory duty
+	@$(MAKE) --no-print-directory duty-bad
 
 # Flow through placement, then the netlist checks on the synthesized netlist
 check-flow:

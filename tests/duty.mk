@@ -18,7 +18,7 @@ POWER_REPORT ?= $(POWER_BUILD)/signoff/elche_pni/report.json
 POWER_DIR ?= build/power_split
 POWER_BAD_TABLE ?= tests/cases/power_truncated.tsv
 
-.PHONY: duty power-split power-split-bad
+.PHONY: duty duty-bad power-split power-split-bad
 
 # Build the bench with the monitor bound into the design
 $(DUTY_BINARY): $(DUTY_RTL) $(BENCH_SRAMS) $(BENCH_TOP) $(DUTY_MONITOR) tests/bench.mk
@@ -66,4 +66,20 @@ power-split-bad:
 	  echo "power-split-bad: PASS, the cut table was refused"; \
 	else \
 	  echo "power-split-bad: FAIL, the cut table was not refused"; exit 1; \
+	fi
+
+# Show that a gate enable stuck open fails the duty run
+# The patch ties the 256x32 wrappers' gate enable to 1, a change that no port and no assertion shows.
+duty-bad:
+	@rm -rf $(DUTY_DIR)/bad && mkdir -p $(DUTY_DIR)/bad
+	@cp -r rtl $(DUTY_DIR)/bad/rtl
+	@patch -s -p1 -d $(DUTY_DIR)/bad < tests/cases/sram_gate_stuck.patch || { echo "duty-bad: FAIL, the patch does not apply"; exit 1; }
+	@echo "duty-bad: running the duty monitor on a copy with the 256x32 gates stuck open"
+	@$(MAKE) --no-print-directory duty DUTY_DIR=$(DUTY_DIR)/bad/run DUTY_RTL="$(addprefix $(DUTY_DIR)/bad/,$(DUTY_RTL))" \
+	  > $(DUTY_DIR)/bad/duty.log 2>&1; echo $$? > $(DUTY_DIR)/bad/status
+	@grep '^FAIL' $(DUTY_DIR)/bad/duty.log | head -n 4
+	@if [ "$$(cat $(DUTY_DIR)/bad/status)" -ne 0 ] && grep -q '^FAIL u_twiddle: .* clock edges at the macro' $(DUTY_DIR)/bad/duty.log; then \
+	  echo "duty-bad: PASS, the gate stuck open was caught"; \
+	else \
+	  echo "duty-bad: FAIL, the gate stuck open was not caught"; exit 1; \
 	fi

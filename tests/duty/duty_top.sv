@@ -147,6 +147,15 @@ module duty_top (
                duty_pkg::count(duty_pkg::get(row, "off_reads", 0), 9));
     end
 
+    // Fail a macro that sees more clock edges than accesses
+    // Only a gate opened without an access gives one, which changes no port.
+    foreach (duty_pkg::sram_rows[row]) begin
+      if (duty_pkg::get(row, "macro_edges", 1) != duty_pkg::get(row, "accesses", 1)) begin
+        $display("DUTY FAIL %s: %0d clock edges at the macro against %0d accesses in the window", row,
+                 duty_pkg::get(row, "macro_edges", 1), duty_pkg::get(row, "accesses", 1));
+      end
+    end
+
     // Register groups over their own clock's edges
     $display("DUTY ");
     $display("DUTY Register groups, load condition and any change over the edges of the unit's clock port");
