@@ -1,7 +1,7 @@
 # Clock gate checks
 
 GATES_DIR ?= build/gates
-GATES_CASES ?= gate_open:access_needed sram_gate_open:sram_gate_needed
+GATES_CASES ?= gate_open:access_needed sram_gate_open:sram_gate_needed stage9_enable_inverted:stage9_needed
 
 .PHONY: gate-bad sram-free-run
 
@@ -35,7 +35,8 @@ define gates_caught
 endef
 
 # Show that a gate tied open fails the bench by its own assertion
-# One patch ties the register file's access group open, the other the twiddle table's gate.
+# The patches tie the register file's access group and the 256x32 gates open, and open the
+# overlap-add stage-9 gate in every cycle without a stage-9 word.
 gate-bad:
 	$(foreach case,$(GATES_CASES),$(call gates_caught,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case)))))
 	@echo "gate-bad: PASS, every gate tied open was caught"
