@@ -474,6 +474,8 @@ module elche_pni
 
   pni_noise u_noise (
     .clk            (xform_clk_noise),
+    .free_clk       (clk),
+    .unit_clock_enable (xform_clock_enable),
     .reset          (reset),
     .test_enable    (scan_en),
     .enable         (enable),
@@ -554,6 +556,8 @@ module elche_pni
 
   pni_ola u_ola (
     .clk                 (xform_clk_overlap),
+    .free_clk            (clk),
+    .unit_clock_enable   (xform_clock_enable),
     .reset               (reset),
     .test_enable         (scan_en),
     .enable              (enable),

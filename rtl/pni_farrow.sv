@@ -167,6 +167,8 @@ module pni_farrow
   assign phase_read_address = read_address_q;
 
   // Word group clock
+  // The gate takes the unit gate's enable as well and the ungated clock, so that it hangs on the
+  // core tree beside the unit gate and not below it.
   // The words and the fetch addresses change only at a fetch, a word crossing, an arriving
   // word and while clear, which also holds the reset.
   logic word_clock_enable;
@@ -175,8 +177,8 @@ module pni_farrow
   assign word_clock_enable = clear | fetch | cross_word | read_done_q;
 
   pni_clock_gate u_word_clock_gate (
-    .clk         (gated_clk),
-    .enable      (word_clock_enable),
+    .clk         (clk),
+    .enable      (clock_enable & word_clock_enable),
     .test_enable (test_enable),
     .gated_clk   (word_clk)
   );

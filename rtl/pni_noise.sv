@@ -6,6 +6,8 @@ module pni_noise
   parameter int WIDTH = XFORM_WIDTH
 ) (
   input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 unit_clock_enable,
   input  logic                 reset,
   input  logic                 test_enable,
   input  logic                 enable,
@@ -27,6 +29,8 @@ module pni_noise
   // Stage-1 group clock
   // The mask counter, the mask words and the LFSRs change only in stage 1, at a restart and
   // while clear, which also holds the reset.
+  // The gate takes the ungated clock and the unit gate's enable, so that it hangs on the core
+  // tree beside the unit gate and not below it.
   logic stage1_clock_enable;
   logic stage1_clk;
   logic loaded_q;
@@ -35,8 +39,8 @@ module pni_noise
   assign stage1_clock_enable = clear | restart | stage1_window | loaded_q | captured_q;
 
   pni_clock_gate u_stage1_clock_gate (
-    .clk         (clk),
-    .enable      (stage1_clock_enable),
+    .clk         (free_clk),
+    .enable      (unit_clock_enable & stage1_clock_enable),
     .test_enable (test_enable),
     .gated_clk   (stage1_clk)
   );

@@ -6,6 +6,8 @@ module pni_ola
   parameter int WIDTH = XFORM_WIDTH
 ) (
   input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 unit_clock_enable,
   input  logic                 reset,
   input  logic                 test_enable,
   input  logic                 enable,
@@ -46,6 +48,8 @@ module pni_ola
   // Stage-9 group clock
   // The counters, the tail address and the captured words change only while samples pass the
   // counting stages and while clear, which also holds the reset.
+  // The gate takes the ungated clock and the unit gate's enable, so that it hangs on the core
+  // tree beside the unit gate and not below it.
   logic stage9_clock_enable;
   logic stage9_clk;
   logic tail_loaded_q;
@@ -53,8 +57,8 @@ module pni_ola
   assign stage9_clock_enable = clear | valid_q[7] | valid_q[9] | valid_q[10] | tail_loaded_q;
 
   pni_clock_gate u_stage9_clock_gate (
-    .clk         (clk),
-    .enable      (stage9_clock_enable),
+    .clk         (free_clk),
+    .enable      (unit_clock_enable & stage9_clock_enable),
     .test_enable (test_enable),
     .gated_clk   (stage9_clk)
   );
