@@ -274,43 +274,50 @@ Release 1.1 tree
 The 1.0 tree clusters about 11 registers on a leaf, which is what the
 buffer's default capacitance limit allows, and then evens out the leaves
 with 586 dummy loads. Its 758 buffers and their wires draw 9.0 mW of the
-workload's 103.2 mW. The 1.1 tree is planned instead:
+workload's 103.2 mW. The 1.1 tree is planned instead.
 
-- A trunk runs from the north-centre ``clk`` pin along the long axis, west
-  and east, so that no register is more than about 55 um from it across
-  and 110 um along.
-- Leaf fanout is set from ``BUFx12``'s drive at the clock slew target.
-  At SS the buffer reaches 56 ps of output slew at 46 fF and 32 ps at
-  23 fF. A register's clock pin is 0.46 fF, and at the core's density of
-  about 0.35 registers per um2 each register adds about 1.2 um of leaf
-  wire at 0.145 fF/um, so about 0.63 fF a register. A leaf load of
-  40 fF (about 50 ps at SS, and near 35 ps at TT against the sign-off
-  limit of 60 ps at typical) allows about 60 registers. The tree takes
-  about 30, leaving half the load for leaf wire that runs longer than the
-  estimate and for the slew that the wire resistance adds.
-- Every clock gate sits at the centre of the registers it drives, and each
-  SRAM gate beside its macro's clock pin, so that the gate adds one level
-  and no long wire. The transform's registers run from the noise unit at
-  the west edge to the overlap-add unit east of buffer B, so the 1.0
-  transform gate, which sat among all of them, is split into six gates on
-  one enable, one for each unit (transform control, noise, buffer A,
-  buffer B, butterfly, overlap-add). A register gate (``ICGx1``) drives
-  the tree builder's buffers below it, never a leaf of registers.
-- An SRAM gate drives the 25 fF macro clock pin itself, so it is
-  ``ICGx8DC``. At SS it gives 37 ps of delay and 44 ps of slew there,
-  within 8 ps of the ``BUFx12`` that fed the pin in 1.0 at every corner.
-  ``ICGx1`` would give 154 ps and 314 ps, over the macro's own slew
-  limit.
-- The tree builder builds every branch, the gated ones included, and
-  balances their levels. The SRAM gates are left out of the build and
-  hung afterwards on the level whose arrival, plus the gate's delay, lands
-  the macro pin nearest the mean of the registers that feed and capture
-  it.
+Leaf fanout is set from ``BUFx12``'s drive at the clock slew target. At SS
+the buffer reaches 56 ps of output slew at 46 fF and 32 ps at 23 fF. A
+register's clock pin is 0.46 fF, and at the core's density of about 0.35
+registers per um2 each register adds about 1.2 um of leaf wire at
+0.145 fF/um, so about 0.63 fF a register. A leaf load of 40 fF (about 50 ps
+at SS, and near 35 ps at TT against the sign-off limit of 60 ps at typical)
+would allow about 60 registers. The tree takes 30 within 25 um, which
+leaves room for leaf wire that runs longer than the estimate and for the
+slew that the wire resistance adds.
 
-The planned depth from the pin is a trunk of two or three ``BUFx12``
-levels, one gate level where there is a gate, one distribution level and
-the leaf, six levels at most at 25 to 35 ps each at SS.
-- No dummy loads, unless a measured skew needs them.
+Every gate sits at the centre of the registers it drives, and each SRAM
+gate beside its macro's clock pin. The transform's registers run from the
+noise unit at the west edge to the overlap-add unit east of buffer B, so
+the 1.0 transform gate is split into six gates on one enable, one for each
+unit. No gate sits below another: a group gate inside a gated unit takes
+the ungated clock and the unit gate's enable ANDed with its own, which
+gives the same edges. A register gate (``ICGx1``) drives a tree of its
+own. An SRAM gate drives the 25 fF macro clock pin directly, so it is
+``ICGx8DC``, which gives 37 ps of delay and 44 ps of slew there at SS,
+within 8 ps of the ``BUFx12`` that fed the pin in 1.0. ``ICGx1`` would give
+154 ps and 314 ps, over the macro's own slew limit.
+
+The flow builds the tree in four steps:
+
+1. ``flow/pre_cts.tcl`` puts a ``BUFx12`` at each clock pin, so that the
+   port's driver (``BUFx2`` in the constraints) sees a few femtofarads,
+   places the gates, and takes the SRAM gates off the tree.
+2. The tree builder builds each clock net on its own
+   (``-no_insertion_delay``), with no dummy loads and no balancing between
+   nets. Each gate then hangs at the depth of a leaf, and its registers
+   arrive a gate and a subtree, 100 to 150 ps, after the free registers.
+3. ``flow/clock_balance.tcl`` moves each gate up its tree to the net whose
+   arrival, plus the gate and its subtree, lands the gate's registers
+   nearest the free registers' mean. A net within 15 um feeds the gate
+   directly and a farther one through a buffer of its own at the net's
+   driver, so that the tree above sees one more input and not a long
+   wire. Even from the root, the gated registers land after the free ones,
+   so the free branch is delayed by buffers between the root and its first
+   buffer, by the median excess of the gates, and the gates are placed
+   again.
+4. The SRAM gates are hung last, each so that its macro pin lands nearest
+   the mean of the registers that feed and capture the macro.
 
 The targets, measured by ``make clock-report`` at SS on the clock tree and
 global-route databases while the tree is judged, and on the final database
@@ -318,12 +325,10 @@ for the record, are at most 220 ps of insertion delay and at most 30 ps of
 skew, the timing budget's figure. Run 11 gave 313.9 ps and 45.5 ps at
 sign-off (its ``clock_latency_ns`` and ``clock_skew_ns``), and the
 clock-report table above, from an earlier database of the same flow, gives
-314.1 ps and 84.2 ps. Skew costs every path in full,
-while less insertion delay only takes OCV off paths whose registers share
-little of the tree, so skew is never traded for insertion delay. Hold at
-FF, the SRAM inputs' 50 ps included, must cover whatever skew remains.
-Each tree is judged at clock tree synthesis and global route, before
-detailed routing.
+314.1 ps and 84.2 ps. Skew costs every path in full, while less insertion
+delay only takes OCV off paths whose registers share little of the tree,
+so skew is never traded for insertion delay. Hold at FF, the SRAM inputs'
+50 ps included, must cover whatever skew remains.
 
 Power
 -----

@@ -12,24 +12,39 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extract the routed parasitics
+# Extract the routed parasitics, or estimate them before detailed routing
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
-file mkdir $::env(OBJECTS_DIR)/clock_report
+set_wire_rc -clock -layer M5
 set spef $::env(OBJECTS_DIR)/clock_report/$stage.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-proc load_parasitics {spef} {
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+if {[string index $stage 0] >= 5 && ![string match 5_1_* $stage]} {
+    file mkdir $::env(OBJECTS_DIR)/clock_report
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    set parasitics "extracted"
+} elseif {[string match 5_1_* $stage] && [grt::have_routes]} {
+    set parasitics "global route"
+} else {
+    set parasitics "placement"
+}
+proc load_parasitics {parasitics spef} {
+    switch $parasitics {
+        "global route" { estimate_parasitics -global_routing }
+        "placement" { estimate_parasitics -placement }
+        default {
+            foreach corner $::env(CORNERS) {
+                read_spef -corner $corner $spef
+            }
+        }
     }
 }
-load_parasitics $spef
+load_parasitics $parasitics $spef
+puts "clock report: parasitics from $parasitics"
 
 # Read the functional constraints on the built tree
 set ::clock_tree_built 1
 source constraints/func.sdc
-load_parasitics $spef
+load_parasitics $parasitics $spef
 
 # Time the design, so that every clock pin has its arrivals
 report_worst_slack -max
@@ -37,7 +52,8 @@ report_worst_slack -min
 
 # Walk the tree from a net down to its sinks
 # Each sink is noted with its buffer level, the clock gate above it and the cell that drives
-# it. Buffers are counted by master, and the tree builder's dummy loads apart.
+# it. Buffers are counted by master. A dummy load is a tree cell that drives no pin; those are
+# counted by master, and apart from them those that carry the tree builder's name.
 proc walk {net level gate driver} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -45,14 +61,25 @@ proc walk {net level gate driver} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match clkload* [$inst getName]]} {
-            dict incr ::dummies $master
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            dict incr ::masters $master
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set output [$inst findITerm Y]
+            set loads 0
             if {[$output getNet] ne "NULL"} {
-                walk [$output getNet] [expr {$level + 1}] $gate [$inst getName]
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
             }
+            if {[string match clkload* [$inst getName]]} {
+                dict incr ::named_dummies $master
+            }
+            if {$loads == 0} {
+                dict incr ::dummies $master
+                continue
+            }
+            dict incr ::masters $master
+            walk [$output getNet] [expr {$level + 1}] $gate [$inst getName]
         } elseif {[string match ICG* $master]} {
             dict set ::gates [$inst getName] $level
             walk [[$inst findITerm GCLK] getNet] [expr {$level + 1}] [$inst getName] [$inst getName]
@@ -60,6 +87,19 @@ proc walk {net level gate driver} {
             lappend ::sinks [list [$inst getName]/[[$iterm getMTerm] getName] $level $gate $driver [[$inst getMaster] isBlock]]
         }
     }
+}
+
+# Largest slew at a pin at one corner, in ps
+proc worst_slew {pin corner} {
+    set worst 0.0
+    set scene [sta::find_scene $corner]
+    foreach vertex [[get_pins $pin] vertices] {
+        foreach edge {rise fall} {
+            set text [$vertex slew_scenes_string $edge [list $scene] max false 6]
+            set worst [expr {max($worst, [sta::time_ui_sta $text] * 1e12)}]
+        }
+    }
+    return $worst
 }
 
 # Average, least and largest of a list
@@ -81,6 +121,7 @@ foreach clock {clk ring_clk} {
     set ::sinks {}
     set ::masters [dict create]
     set ::dummies [dict create]
+    set ::named_dummies [dict create]
     set ::gates [dict create]
 
     # Show the root
@@ -90,13 +131,16 @@ foreach clock {clk ring_clk} {
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     walk [$port getNet] 0 "" ""
 
-    # Count buffers, dummy loads and levels
+    # Count buffers, dummy loads, gates and levels
     dict for {master count} $::masters {
         puts "clock report: $clock $count $master"
     }
+    puts "clock report: $clock [tcl::mathop::+ 0 {*}[dict values $::dummies]] dummy loads,\
+        [tcl::mathop::+ 0 {*}[dict values $::named_dummies]] of them named clkload by the tree builder"
     dict for {master count} $::dummies {
         puts "clock report: $clock $count $master as dummy loads"
     }
+    puts "clock report: $clock [dict size $::gates] clock gates"
     set registers {}
     set macros {}
     foreach sink $::sinks {
@@ -124,6 +168,14 @@ foreach clock {clk ring_clk} {
     foreach level [lsort -integer [dict keys $levels]] {
         puts "clock report: $clock [dict get $levels $level] register clock pins at level $level"
     }
+    set depths [lsort -integer [dict keys $levels]]
+    puts "clock report: $clock registers at levels [lindex $depths 0] to [lindex $depths end]"
+
+    # Show the largest clock pin slew at each corner
+    foreach corner $::env(CORNERS) {
+        set slews [lmap sink [concat $registers $macros] {worst_slew [lindex $sink 0] $corner}]
+        puts [format "clock report: %s largest clock pin slew %.1f ps at %s" $clock [tcl::mathfunc::max {*}$slews] $corner]
+    }
 
     # Measure insertion delay and skew over the register clock pins
     set corners $::env(CORNERS)
@@ -145,11 +197,17 @@ foreach clock {clk ring_clk} {
         }
         set text {}
         foreach corner $corners {
+            if {[llength $pins] == 0} {
+                break
+            }
             lassign [spread [lmap pin $pins {arrival $pin $clock $corner}]] mean least largest
-            lappend text [format "%s %.1f (%.1f to %.1f)" $corner $mean $least $largest]
+            lappend text [format "%s %.1f (%.1f to %.1f) skew %.1f" $corner $mean $least $largest [expr {$largest - $least}]]
         }
         if {$gate eq ""} {
             puts "clock report: $clock free branch, [llength $pins] registers, ps [join $text {, }]"
+            continue
+        }
+        if {[llength $pins] == 0} {
             continue
         }
         set units [dict create]
@@ -168,11 +226,14 @@ foreach clock {clk ring_clk} {
     # Compare the SRAM clock pins with the register mean
     foreach sink $macros {
         lassign $sink pin level gate driver
+        if {$gate eq ""} {
+            set gate "no gate"
+        }
         set text {}
         foreach corner $corners {
             lappend text [format "%+.1f ps at %s" [expr {[arrival $pin $clock $corner] - $mean_at($clock,$corner)}] $corner]
         }
-        puts "clock report: $clock SRAM $pin by $driver at level $level, [join $text {, }] from the mean"
+        puts "clock report: $clock SRAM $pin by $driver at level $level behind $gate, [join $text {, }] from the mean"
     }
 
     # Compare the port register groups with the register mean
@@ -191,6 +252,73 @@ foreach clock {clk ring_clk} {
         }
         puts "clock report: $clock port group $driver, [llength $pins] registers, [join $text {, }] from the mean"
     }
+}
+
+# Compare every register on an IQ or sync port path with the register mean
+source flow/register_cones.tcl
+set port_pins [lmap register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*]] \
+    {set register "$register/CLK"}]
+foreach corner $::env(CORNERS) {
+    set offsets [lmap pin $port_pins {expr {[arrival $pin clk $corner] - $mean_at(clk,$corner)}}]
+    lassign [spread $offsets] mean least largest
+    puts [format "clock report: clk %d port registers at %s, %+.1f to %+.1f ps from the mean" \
+        [llength $port_pins] $corner $least $largest]
+}
+
+# Least slack of the paths that end at some pins, in ps
+proc least_slack {pins delay corner} {
+    set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return "none"
+    }
+    set least [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    return [format "%+.1f ps" [expr {[sta::time_ui_sta $least] * 1e12}]]
+}
+
+# Show the SRAM gates' enable setup at the slow corner and the SRAM inputs' hold at the fast one
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_net [[$inst findITerm clk] getNet]
+    set gate ""
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [[$iterm getInst] getName]
+            }
+        }
+    } elseif {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        set gate [$driver getName]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set hold [least_slack [get_pins $inputs] min [lindex $::env(CORNERS) end]]
+    if {$gate eq ""} {
+        puts "clock report: SRAM [$inst getName] has no gate, input hold $hold at [lindex $::env(CORNERS) end]"
+        continue
+    }
+    set enable [least_slack [get_pins $gate/ENA] max [lindex $::env(CORNERS) 0]]
+    puts "clock report: SRAM [$inst getName] gate $gate enable setup $enable at [lindex $::env(CORNERS) 0],\
+        input hold $hold at [lindex $::env(CORNERS) end]"
+}
+report_checks -to [get_pins -hierarchical */ENA] -path_delay max -corner [lindex $::env(CORNERS) 0] -format full_clock_expanded
+
+# Estimate the clock network's power at the typical corner
+# Every clock pin toggles each cycle here, gated or not, so the figure is an upper bound for
+# comparing trees, not the workload's power.
+if {[lsearch $::env(CORNERS) typical] >= 0} {
+    report_power -corner typical
 }
 
 # Show the timer's own skew figures

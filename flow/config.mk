@@ -79,9 +79,19 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export PRE_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 # Clock tree
-# Build with BUFx12 on M5 wire estimates, the SRAM clock pins off; hang them on the register tree after.
+# Buffer each clock pin, place the clock gates at the centre of their registers and the SRAM gates
+# beside their macros, and take the SRAM gates off the tree for the build.
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Size the leaves for about 40 ps of slew at SS: 30 register clock pins of 0.46 fF with their wire
+# inside 25 um. Each clock net is built on its own, without the builder's balance or dummy loads;
+# the gates are then moved up the tree to balance their branches (flow/clock_balance.tcl).
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -no_insertion_delay \
+	-buf_list $(CTS_BUF_LIST)
 
 # Re-read the constraints on the built tree, so that port budgets follow it, then repair timing.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -63,105 +63,10 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# Hang the SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside its clock pin. It is fed from the net above the
-# leaf buffer nearest to the pin, or from the level above that, whichever clocks the macro
-# nearest the mean arrival at the registers that feed and capture it.
-set dbu [$block getDbUnitsPerMicron]
+# Hang the clock gates on the tree
+source flow/clock_balance.tcl
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set hookups {}
 set index 0
-foreach entry $::sram_clock_pins {
-    lassign $entry inst_name net_name
-    set sram [$block findInst $inst_name]
-    set pin [$sram findITerm clk]
-    set root [$block findNet $net_name]
-    lassign [$pin getAvgXY] found pin_x pin_y
-
-    # Find the nearest leaf buffer
-    set leaf_driver "NULL"
-    set best_distance -1
-    foreach leaf [leaf_nets $root] {
-        set driver [driving_buffer $leaf]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [[$driver findITerm Y] getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set leaf_driver $driver
-            set best_distance $distance
-        }
-    }
-    if {$leaf_driver eq "NULL"} {
-        $pin connect $root
-        puts "post cts: $inst_name clk back on $net_name, which has no tree"
-        continue
-    }
-
-    # Take the registers that feed and capture the macro as the target
-    set targets [lmap register [macro_registers $sram] {set register "$register/CLK"}]
-    if {[llength $targets] == 0} {
-        utl::error FLW 402 "no register feeds or captures $inst_name"
-    }
-
-    # List the feeding nets, one and two levels above the leaf
-    set parent [[$leaf_driver findITerm A] getNet]
-    set feeds [list $parent]
-    set upper [driving_buffer $parent]
-    if {$upper ne "NULL"} {
-        lappend feeds [[$upper findITerm A] getNet]
-    }
-
-    # Place the buffer outside the macro, beside its clock pin
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
-    set box [$sram getBBox]
-    set gap [expr {round(0.54 * $dbu)}]
-    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
-    } else {
-        set x [expr {[$box xMax] + $gap}]
-    }
-    $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_sram_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    lappend hookups [list $inst_name $buffer $targets $feeds [expr {$best_distance / double($dbu)}]]
-    incr index
-}
-
-# Time each feeding level with propagated clocks
-set_propagated_clock [all_clocks]
-foreach level {0 1} {
-    foreach hookup $hookups {
-        lassign $hookup inst_name buffer targets feeds
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
-    }
-    estimate_parasitics -placement
-    foreach hookup $hookups {
-        lassign $hookup inst_name buffer targets feeds
-        set late($inst_name,$level) [expr {[get_property [get_pins $inst_name/clk] arrival_max_rise] \
-            - [mean_arrival $targets]}]
-    }
-}
-
-# Keep the level nearest the registers
-foreach hookup $hookups {
-    lassign $hookup inst_name buffer targets feeds distance
-    set level [expr {abs($late($inst_name,1)) < abs($late($inst_name,0)) ? 1 : 0}]
-    set level [expr {min($level, [llength $feeds] - 1)}]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $feeds $level]
-    puts [format "post cts: %s clk by %s from %s (leaf %.1f um away), %+.1f ps against its %d registers" \
-        $inst_name [$buffer getName] [[lindex $feeds $level] getName] $distance $late($inst_name,$level) \
-        [llength $targets]]
-}
 
 # Offsets of register clock pins from the registers' mean arrival, in ps, at each corner
 # Arrivals are midway between early and late, as the port budgets take them.

@@ -64,6 +64,17 @@ proc macro_registers {inst} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
+
+        # Skip the clock pin behind its gate
+        set gated 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+        if {$gated} {
+            continue
+        }
         if {[$iterm isInputSignal]} {
             lappend inputs $net
         } else {
