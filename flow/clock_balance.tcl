@@ -189,6 +189,54 @@ proc move_input {gate net} {
 }
 set ::clock_taps 0
 
+# Give a stray register its own buffer
+# The builder can leave a register far from its cluster on a branch net; one 65 um from its
+# driver saw 75 ps of slew at TT, over the sign-off limit of 60 ps. Such a register, more than
+# 15 um from the driver of a net that also feeds buffers, gets a buffer beside it.
+set strays 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![is_buffer $driver] && ![is_gate $driver]} {
+        continue
+    }
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            incr branches
+        } elseif {[is_register $inst]} {
+            lappend registers $iterm
+        }
+    }
+    if {$branches == 0} {
+        continue
+    }
+    foreach iterm $registers {
+        if {[distance_to $net [$iterm getInst]] <= 15.0} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_stray_$strays"]
+        set box [[$iterm getInst] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block "clknet_stray_$strays"]
+        $leaf setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $iterm connect $leaf
+        puts "clock balance: [[$iterm getInst] getName] on [$net getName] gets [$buffer getName]"
+        incr strays
+    }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

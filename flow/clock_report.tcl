@@ -173,8 +173,11 @@ foreach clock {clk ring_clk} {
 
     # Show the largest clock pin slew at each corner
     foreach corner $::env(CORNERS) {
-        set slews [lmap sink [concat $registers $macros] {worst_slew [lindex $sink 0] $corner}]
-        puts [format "clock report: %s largest clock pin slew %.1f ps at %s" $clock [tcl::mathfunc::max {*}$slews] $corner]
+        set sinks [concat $registers $macros]
+        set slews [lmap sink $sinks {worst_slew [lindex $sink 0] $corner}]
+        set worst [lsearch -exact -real $slews [tcl::mathfunc::max {*}$slews]]
+        puts [format "clock report: %s largest clock pin slew %.1f ps at %s, at %s" $clock [lindex $slews $worst] $corner \
+            [lindex [lindex $sinks $worst] 0]]
     }
 
     # Measure insertion delay and skew over the register clock pins
