@@ -171,6 +171,9 @@ exchanges data with.
 Structure
 ~~~~~~~~~
 
+This and the next three sections describe release 1.0's tree. Release
+1.1 builds its tree another way, described under *Release 1.1 tree*.
+
 From the ``clk`` pin the tree splits in two. One branch drives the three clock
 gates, which sit behind ``pni_clock_gate`` and are opened by the synchronized
 reset and by ``scan_en``. The other drives every register that no gate

@@ -91,7 +91,7 @@ starts nothing, so ``sram-free-run`` takes that place.
 
 These figures come from ``signoff run signoff/elche_pni.toml --only
 design,bench,coverage,mutants``. Release 1.0's came from commit c953572 and
-release 1.1's from commit c1c76ee, which gave 99.8% of the RTL lines and
+release 1.1's from commits c1c76ee and 67f7f1e, which both gave 99.8% of the RTL lines and
 97.2% of its branches.
 
 ==============  ====================  ========================  =========
