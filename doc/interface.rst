@@ -449,8 +449,10 @@ Each reset enters its domain through ``pni_reset_sync``. Its first two flops
 assert asynchronously and release on the clock. Their output forces
 ``ring_in_ready``, ``ring_out_valid`` and ``iq_out_valid`` low at once. Two
 more flops sample that output on the clock and drive the synchronous reset
-of every other flop and the enable of every clock gate, so that no timing
-path starts at the asynchronous reset.
+of every other flop and the enable of every clock gate in front of
+registers, so that no timing path starts at the asynchronous reset. An SRAM's
+clock gate opens only in a cycle with an access, since a memory holds no
+state that a reset must clear.
 
 ======================  ==================================================
 Event                   Effect

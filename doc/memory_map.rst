@@ -10,6 +10,11 @@ two cycles from the address register. Only bank-select decode and at most a
 4:1 mux lie between a macro output and that register. Neither reset clears a
 memory.
 
+Each wrapper also stops its macro's clock in every cycle without a read or a
+write, through an ``ICGx8DC`` gate beside the macro's clock pin whose test
+enable is ``scan_en``. A stopped macro holds its last ``rd_out``, and every
+reader uses ``rd_out`` only in the cycle after its own access.
+
 Instances
 ---------
 
