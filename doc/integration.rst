@@ -10,8 +10,10 @@ it at chip level. What the block does at its ports is specified in
 *Elche-PNI interface*, and how it is built in *Elche-PNI implementation
 plan*.
 
-The block is signed off (run 11). The README's status and targets table
-give its figures.
+Release 1.0 is signed off (run 11), and its views are the hand-off.
+Release 1.1, which gates the SRAM and register clocks to bring the workload
+power from 103.2 mW to 75.6 mW, is not signed off yet (run 14). The README's
+status and targets table give the figures of both.
 
 Hand-off views
 --------------
@@ -200,27 +202,28 @@ the registers later.
 ========================================================  =========================  =========  =========  =========
 Pins                                                      Figure                     SS         TT         FF
 ========================================================  =========================  =========  =========  =========
-``iq_in_*``                                               setup                      -47.6 ps   -64.3 ps   -66.5 ps
-``iq_in_*``                                               hold                       130.0 ps   111.5 ps   109.6 ps
-``sync``                                                  setup                      -125.8 ps  -104.5 ps  -90.9 ps
-``sync``                                                  hold                       165.1 ps   130.2 ps   115.4 ps
-``iq_out_*``                                              clock to output, latest    554.5 ps   415.3 ps   336.2 ps
-``iq_out_*``                                              clock to output, earliest  501.2 ps   374.3 ps   301.1 ps
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   setup                      437.0 ps   288.9 ps   211.2 ps
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   hold                       9.6 ps     13.2 ps    15.4 ps
-``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, latest    402.0 ps   283.1 ps   218.3 ps
-``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, earliest  205.8 ps   146.2 ps   111.4 ps
-``rst_n``                                                 recovery                   -266.1 ps  -202.4 ps  -166.2 ps
-``ring_rst_n``                                            recovery                   -57.4 ps   -43.9 ps   -35.8 ps
+``iq_in_*``                                               setup                      -63.4 ps   -63.1 ps   -61.9 ps
+``iq_in_*``                                               hold                       150.0 ps   126.7 ps   112.5 ps
+``sync``                                                  setup                      -87.1 ps   -82.1 ps   -77.2 ps
+``sync``                                                  hold                       127.3 ps   111.5 ps   104.2 ps
+``iq_out_*``                                              clock to output, latest    540.3 ps   405.1 ps   328.6 ps
+``iq_out_*``                                              clock to output, earliest  455.6 ps   341.9 ps   277.7 ps
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   setup                      318.2 ps   223.8 ps   176.3 ps
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   hold                       36.2 ps    31.3 ps    30.1 ps
+``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, latest    427.2 ps   302.6 ps   234.7 ps
+``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, earliest  239.1 ps   170.5 ps   130.3 ps
+``rst_n``                                                 recovery                   -226.1 ps  -171.7 ps  -140.8 ps
+``ring_rst_n``                                            recovery                   -84.2 ps   -63.9 ps   -51.9 ps
 ========================================================  =========================  =========  =========  =========
 
-Each figure is the worst of its pins. These figures, like the others on this
-page that name the views run, come from ``make views`` on the routed
-database of commit 44955b1 (run 06's grid), not from the final database.
-The grid changed since, and the cells and the tree with it, so expect the
-final figures to differ by some picoseconds: read them from the Liberty
-models in the hand-off folder, which ``make signoff`` builds from the final
-database. Note that the model carries no derate, because
+Each figure is the worst of its pins. These figures come from ``make
+views`` in run 14, release 1.1's first whole build, on its final database
+(see *Run 14* in ``runs/``). That database failed routing, DRC and LVS after
+the timing ECO's reroute, so expect the figures of a passing build to
+differ by some picoseconds, and read them from the Liberty models in the
+hand-off folder, which ``make signoff`` builds from the final database. The
+other figures on this page that name the views run come from commit
+44955b1. Note that the model carries no derate, because
 ``write_timing_model`` sets derates aside, so apply the chip's own derates
 to its arcs. No port path starts or ends at an SRAM, so the SRAMs' extra
 derate does not enter the model. The model has no arcs on ``scan_en`` and
@@ -265,9 +268,13 @@ and the SRAM views it selects are in ``memories/``.
 Open items
 ----------
 
-- The block is signed off (run 11, SIGNOFF PASS); the views of that run
-  are the hand-off. The port figures above come from an earlier database,
-  as said there.
+- Release 1.0 is signed off (run 11, SIGNOFF PASS); the views of that run
+  are the hand-off. The port figures above come from release 1.1's run 14,
+  whose database failed routing, DRC and LVS, as said there.
+- In release 1.1 every SRAM clock and six register groups are gated. The
+  chip sees no change at the ports, but the block's clock pin power falls
+  with its SRAM access duty (see *Elche-PNI implementation plan*, Workload
+  power).
 - The static drop is 1.96% on VDD and 2.78% on VSS (run 11) of the
   specification's 3%, with the bump plan above; a drop at chip level adds
   to it.

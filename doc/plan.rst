@@ -583,6 +583,18 @@ SRAM gating alone leaves 81.4 mW, 0.6 mW under the goal. The planned clock
 tree (see *Clock tree*) and the register gates must bring at least 2 mW
 more, net of the gates' own power, which leaves about 2.5 mW of margin.
 
+Run 12 measured the duties in the workload, and every SRAM makes exactly the
+plan's accesses in each steady block. The register gates were chosen from
+its load duties: the register file's access group (128 registers) and
+control group (219), the noise unit's stage-1 group (568), the overlap-add
+unit's stage-9 group (159) and the Farrow's word group (206). Smaller
+groups, the transform control's counters (busy 96% of the time) and the
+ring node's registers (9 uW in all at 50 MHz) stay ungated.
+
+Run 14, the first whole build of release 1.1, draws 75.6 mW: the SRAMs save
+21.8 mW as budgeted, the clock network 4.3 mW and the registers 1.4 mW, so
+6.4 mW lie under the goal.
+
 Timing budget
 -------------
 

@@ -19,6 +19,9 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 09     617d45a  Whole sign-off    +0.9      0         +4.0 FF     0         299    24,749 die
 10     a8d782b  Whole sign-off    +14.7     0         +0.8 FF     0         327    24,749 die
 11     22a10fb  Release, PASS     +10.7     0         +3.7 FF     0         0      24,749 die
+12     583bc45  Power, duties     n/a       n/a       n/a         n/a       n/a    n/a
+13     d372669  Clock tree        n/a       n/a       n/a         n/a       n/a    n/a
+14     d372669  Whole sign-off    +3.8      0         +5.5 FF     0         fail   24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing after its second repair at global route, not
@@ -30,6 +33,11 @@ Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 routing), ``08_grid.rst`` (the drop of run 06 by segment, and the grids),
 ``09_grid_b.rst`` (grid B routed and signed off), ``10_signoff.rst``
 (``make signoff`` from a fresh clone, one DRC rule open),
-``11_release.rst`` (release 1.0, SIGNOFF PASS).
+``11_release.rst`` (release 1.0, SIGNOFF PASS), ``12_power_baseline.rst``
+(run 11's power by group and the workload's duties), ``13_tree.rst`` (the
+1.1 tree judged at clock tree synthesis), ``14_signoff.rst`` (release 1.1's
+first whole build: 75.6 mW, routing, DRC and LVS failed after the ECO's
+reroute). Run 14's DRC count holds 17,929 markers of the stock rules, which
+are not judged.
 ``signoff.csv`` holds the figures of run 09, written by ``signoff run
 --record``; runs 10 and 11 lie within its 2%.
