@@ -13,6 +13,10 @@ faults. The goals check failed only because the pending list still held
 the power goal, which the run met. The record check failed because
 ``runs/signoff.csv`` holds run 09's figures.
 
+The own checks passed on its final netlist: scan shift through all 20
+chains (23 of 23), the four-state run (28 of 28), utilization 57.59% and
+SLVT 11.94%.
+
 Power
 -----
 
