@@ -90,9 +90,20 @@ sign-off checks on its database then failed:
 
 In release 1.0 the ECO changed nothing, so this was the first time a whole
 sign-off judged a database that the ECO had routed again. The faults are
-spread over the whole die, not near the 174 cells, so the cause lies in how
-the ECO's session routes, not in the repair. It is not found yet. The
-routing, drc and lvs items stand in ``signoff/pending``.
+spread over the whole die, not near the 174 cells.
+
+To place the fault, the routed database from before the ECO was taken
+through ``make final`` in a copy of this run's build, and ``signoff run
+--only routing,drc,lvs`` judged it::
+
+    PASS  lvs          7 of 7 items passed, 112 s
+    PASS  routing      6 of 6 items passed, 359 s
+    PASS  drc          3 of 3 items passed, 393 s
+
+So the route stage is clean, and the ECO's own reroute, in a session that
+has already repaired and legalized, brings the faults although its router
+reports none. The cause inside that session is not found yet. The routing,
+drc and lvs items stand in ``signoff/pending``.
 
 What was not run
 ----------------
