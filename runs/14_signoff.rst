@@ -105,6 +105,17 @@ has already repaired and legalized, brings the faults although its router
 reports none. The cause inside that session is not found yet. The routing,
 drc and lvs items stand in ``signoff/pending``.
 
+A whole ``signoff run`` on that pre-ECO database ended::
+
+    FAIL  slack  hold/func/FF: -5.3e-05 ns (at least 0), u_butterfly.result_v[23]$_SDFF_PN1_/QN to u_xbuf_a.bank0.u_ram/wd_in[23]; 2 of 14466 endpoints miss
+    SIGNOFF FAIL elche_pni (not signed off): 25 passed; failed: slack, goals, record
+
+Its power is 75.56 mW and its setup slack +3.4 ps at SS. Apart from the
+pending list and the recorded figures, it misses only the hold of two
+endpoints at FF, by 0.05 ps, the two that the ECO mends. A route stage that
+leaves a little more hold margin, or an ECO whose reroute is clean, would
+close the release.
+
 What was not run
 ----------------
 
