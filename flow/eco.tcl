@@ -2,11 +2,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(ECO_MODE)
+set step $::env(ECO_STEP)
 set sdc_file $::env(ECO_SDC)
 set database $::env(RESULTS_DIR)/$::env(ECO_STAGE).odb
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set path_limit $::env(ECO_PATHS)
-puts "eco: $mode: $database against $sdc_file"
+puts "eco: $mode: $step: $database against $sdc_file"
 
 # Read the libraries and the database, but not the stage's SDC
 source_env_var_if_exists PLATFORM_TCL
@@ -17,7 +18,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Extract the routed parasitics
-# The kit has one set of extraction rules, so every corner gets the same parasitics.
+# Extraction strips the router's minimum-area patches from the wires in memory, so it runs in a
+# session of its own, or after the database is saved. The kit has one set of extraction rules,
+# so every corner gets the same parasitics.
 file mkdir $::env(OBJECTS_DIR)/eco
 set spef $::env(OBJECTS_DIR)/eco/$mode.spef
 define_process_corner -ext_model_index 0 X
@@ -31,11 +34,17 @@ proc load_parasitics {spef} {
         read_spef -corner $corner $spef
     }
 }
-extract $spef
+if {$step eq "extract"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    puts "eco: $mode: parasitics written to $spef"
+    exit
+}
 
 # Read the mode's constraints as sign-off does
 # Parasitics come first, so that the mean arrival counts the wires, and again after the SDC's loads.
 set ::clock_tree_built 1
+load_parasitics $spef
 source $sdc_file
 load_parasitics $spef
 foreach chosen [lsort [array names ::clock_arrival::chosen]] {
@@ -160,16 +169,28 @@ check_placement -verbose
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 
-# Route every net again from its guides
-# Read back from the database, the untouched wires gave the detailed router hundreds of
-# thousands of violations on nets far from any change, and it did not converge. Routing
-# every net from the global route, as the route stage does, keeps the untouched cells where
-# they are and costs one full detailed route.
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        odb::dbWire_destroy [$net getWire]
+# Route the changed nets again
+# Every net on a new or resized cell is routed afresh; the rest keep their wires and patches.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $mode: $unrouted nets to route"
 set drc_report $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt
 set route_arguments [list -output_drc $drc_report -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
@@ -203,10 +224,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the repaired database again
+# Save the stage, then time it again
+orfs_write_db $database
 extract $spef
 time_mode after
-
-# Save the stage
-orfs_write_db $database
 puts "eco: $mode: database changed"

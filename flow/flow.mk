@@ -64,12 +64,16 @@ route: memories
 # Each sign-off mode is timed in a session of its own, because a second SDC can't replace the
 # first one's input delays with a reference pin. A mode with no miss leaves the database as it
 # is. Rounds repeat until one changes nothing, so that every mode is timed after the last change.
-# Hold is repaired to the flow's own margin of 10 ps, since the ECO routes every net again.
+# Each round extracts the database in a session of its own first, since extraction strips the
+# router's patches from the wires it reads. Hold is repaired to the flow's own margin of 10 ps,
+# since the rerouted nets' wires differ from their estimate.
 ECO_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
 ECO_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 10
 ECO_PATHS ?= 20
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/elche_pni/base
+ECO_ARGUMENTS = ECO_STAGE=5_4_eco ECO_MODE=$$mode ECO_SDC=$${entry\#*:} \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PATHS=$(ECO_PATHS)
 
 eco: memories
 	$(call FLOW_STAGE_INPUT,5_route.odb,route)
@@ -82,9 +86,10 @@ eco: memories
 		for entry in $(ECO_MODES); do \
 			mode=$${entry%%:*}; \
 			echo "eco: round $$round, mode $$mode"; \
+			$(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_$${mode}_extract \
+				ECO_STEP=extract $(ECO_ARGUMENTS) || exit 1; \
 			$(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$mode \
-				ECO_STAGE=5_4_eco ECO_MODE=$$mode ECO_SDC=$${entry#*:} \
-				ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PATHS=$(ECO_PATHS) || exit 1; \
+				ECO_STEP=repair $(ECO_ARGUMENTS) || exit 1; \
 			if grep -q "^eco: $$mode: database changed" $(FLOW_LOGS)/5_4_eco_$${round}_$$mode.log; then changed=1; fi; \
 		done; \
 		if [ $$changed -eq 0 ]; then break; fi; \
