@@ -3,8 +3,12 @@
 # make check builds its own flow in CHECK_WORK. The other targets judge the flow in FLOW_WORK.
 CHECK_WORK ?= build/ci
 CHECK_CORES ?= 8
-CHECK_STEPS ?= check-vectors check-signoff check-demos check-flow check-placed check-early \
-	check-floorplan utilization slvt-share check-selftest
+# Two lanes run side by side: the flow and the checks of its database, and the checks that need
+# no flow. Each lane runs its steps in order.
+CHECK_FLOW_STEPS ?= check-flow check-placed check-early check-floorplan utilization slvt-share \
+	check-selftest
+CHECK_SIDE_STEPS ?= check-vectors check-signoff check-demos
+CHECK_SIDE_CORES ?= 6
 CHECK_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_LOGS = $(FLOW_WORK)/checks
 STAGE_ODB ?= $(CHECK_PLACED)
@@ -16,23 +20,35 @@ OPENROAD = openroad -exit -no_splash
 	check-floorplan utilization slvt-share check-selftest
 
 # Run every step, time it, and fail at the end if any step failed
-check:
-	@mkdir -p $(CHECK_WORK)
-	@rm -f $(CHECK_WORK)/steps.txt
-	@for step in $(CHECK_STEPS); do \
-	  echo "check: $$step"; \
+# Each step's output goes to its own log, shown when the step ends. Both lanes read the
+# memories, so they are made first.
+define check_lane
+	for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory FLOW_WORK=$(CHECK_WORK) $$step; then result=PASS; else result=FAIL; fi; \
+	  if $(MAKE) --no-print-directory FLOW_WORK=$(CHECK_WORK) $(2) $$step \
+	    > $(CHECK_WORK)/steps/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  seconds=$$(($$(date +%s) - start)); \
-	  echo "check: $$step $$result in $$seconds s"; \
+	  { echo "check: $$step"; cat $(CHECK_WORK)/steps/$$step.log; \
+	    echo "check: $$step $$result in $$seconds s"; } | sed "s/^/[$$step] /"; \
 	  printf '%-16s %s %6d s\n' $$step $$result $$seconds >> $(CHECK_WORK)/steps.txt; \
 	done
-	@echo "check: steps"
+endef
+
+check:
+	@rm -rf $(CHECK_WORK)/steps $(CHECK_WORK)/steps.txt
+	@mkdir -p $(CHECK_WORK)/steps
+	@$(MAKE) --no-print-directory memories
+	@start=$$(date +%s); \
+	{ $(call check_lane,$(CHECK_FLOW_STEPS)); } & \
+	{ $(call check_lane,$(CHECK_SIDE_STEPS),CHECK_CORES=$(CHECK_SIDE_CORES)); } & \
+	wait; \
+	echo "check: steps, $$(($$(date +%s) - start)) s in all"
 	@cat $(CHECK_WORK)/steps.txt
 	@passed=$$(grep -c ' PASS ' $(CHECK_WORK)/steps.txt); \
 	failed=$$(grep -c ' FAIL ' $(CHECK_WORK)/steps.txt); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	steps=$$(echo $(CHECK_FLOW_STEPS) $(CHECK_SIDE_STEPS) | wc -w); \
+	echo "$$passed passed, $$failed failed of $$steps"; \
+	test $$failed -eq 0 && test $$passed -eq $$steps
 
 # Vectors
 # Regenerate them in place and compare them with the committed ones.
