@@ -22,6 +22,7 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 12     583bc45  Power, duties     n/a       n/a       n/a         n/a       n/a    n/a
 13     d372669  Clock tree        n/a       n/a       n/a         n/a       n/a    n/a
 14     d372669  Whole sign-off    +3.8      0         +5.5 FF     0         fail   24,749 die
+15     18b8007  ECO, sign-off     +3.4      0         +5.2 FF     0         0      24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing after its second repair at global route, not
@@ -37,7 +38,9 @@ routing), ``08_grid.rst`` (the drop of run 06 by segment, and the grids),
 (run 11's power by group and the workload's duties), ``13_tree.rst`` (the
 1.1 tree judged at clock tree synthesis), ``14_signoff.rst`` (release 1.1's
 first whole build: 75.6 mW, routing, DRC and LVS failed after the ECO's
-reroute). Run 14's DRC count holds 17,929 markers of the stock rules, which
-are not judged.
-``signoff.csv`` holds the figures of run 09, written by ``signoff run
---record``; runs 10 and 11 lie within its 2%.
+reroute), ``15_eco.rst`` (the ECO's fault found and mended on run 14's
+routed database; ``make eco-bad`` end to end). Run 14's DRC count holds
+17,929 markers of the stock rules, which are not judged.
+``signoff.csv`` holds the figures of run 15, written by ``signoff run
+--record``. Until run 15 it held run 09's, which runs 10 and 11 met within
+its 2%.
