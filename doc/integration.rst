@@ -10,10 +10,11 @@ it at chip level. What the block does at its ports is specified in
 *Elche-PNI interface*, and how it is built in *Elche-PNI implementation
 plan*.
 
-Release 1.0 is signed off (run 11), and its views are the hand-off.
-Release 1.1, which gates the SRAM and register clocks to bring the workload
-power from 103.2 mW to 75.6 mW, is not signed off yet (run 14). The README's
-status and targets table give the figures of both.
+Release 1.1 is signed off (run 16), and its views are the hand-off. It
+gates the SRAM and register clocks to bring the workload power from
+103.2 mW to 75.6 mW, with the ports and their function unchanged. Release
+1.0 (run 11) stays buildable from its commit. The README's status and
+targets table give the figures of both.
 
 Hand-off views
 --------------
@@ -202,26 +203,24 @@ the registers later.
 ========================================================  =========================  =========  =========  =========
 Pins                                                      Figure                     SS         TT         FF
 ========================================================  =========================  =========  =========  =========
-``iq_in_*``                                               setup                      -63.4 ps   -63.1 ps   -61.9 ps
-``iq_in_*``                                               hold                       150.0 ps   126.7 ps   112.5 ps
-``sync``                                                  setup                      -87.1 ps   -82.1 ps   -77.2 ps
-``sync``                                                  hold                       127.3 ps   111.5 ps   104.2 ps
-``iq_out_*``                                              clock to output, latest    540.3 ps   405.1 ps   328.6 ps
-``iq_out_*``                                              clock to output, earliest  455.6 ps   341.9 ps   277.7 ps
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   setup                      318.2 ps   223.8 ps   176.3 ps
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   hold                       36.2 ps    31.3 ps    30.1 ps
-``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, latest    427.2 ps   302.6 ps   234.7 ps
-``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, earliest  239.1 ps   170.5 ps   130.3 ps
-``rst_n``                                                 recovery                   -226.1 ps  -171.7 ps  -140.8 ps
-``ring_rst_n``                                            recovery                   -84.2 ps   -63.9 ps   -51.9 ps
+``iq_in_*``                                               setup                      -64.4 ps   -63.8 ps   -62.4 ps
+``iq_in_*``                                               hold                       150.1 ps   126.8 ps   112.6 ps
+``sync``                                                  setup                      -88.5 ps   -83.5 ps   -78.2 ps
+``sync``                                                  hold                       129.0 ps   113.2 ps   105.2 ps
+``iq_out_*``                                              clock to output, latest    537.0 ps   401.6 ps   325.0 ps
+``iq_out_*``                                              clock to output, earliest  453.6 ps   339.8 ps   275.7 ps
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   setup                      322.0 ps   228.1 ps   180.6 ps
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   hold                       35.4 ps    30.8 ps    29.6 ps
+``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, latest    427.7 ps   302.8 ps   234.9 ps
+``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, earliest  238.3 ps   169.8 ps   129.7 ps
+``rst_n``                                                 recovery                   -226.3 ps  -171.8 ps  -140.9 ps
+``ring_rst_n``                                            recovery                   -83.8 ps   -63.5 ps   -51.5 ps
 ========================================================  =========================  =========  =========  =========
 
 Each figure is the worst of its pins. These figures come from ``make
-views`` in run 14, release 1.1's first whole build, on its final database
-(see *Run 14* in ``runs/``). That database failed routing, DRC and LVS after
-the timing ECO's reroute, so expect the figures of a passing build to
-differ by some picoseconds, and read them from the Liberty models in the
-hand-off folder, which ``make signoff`` builds from the final database. The
+views`` in run 16, release 1.1's signed-off build, on its final database
+(see *Run 16* in ``runs/``); the Liberty models in the hand-off folder,
+which ``make signoff`` builds from the final database, hold them. The
 other figures on this page that name the views run come from commit
 44955b1. Note that the model carries no derate, because
 ``write_timing_model`` sets derates aside, so apply the chip's own derates
@@ -268,14 +267,13 @@ and the SRAM views it selects are in ``memories/``.
 Open items
 ----------
 
-- Release 1.0 is signed off (run 11, SIGNOFF PASS); the views of that run
-  are the hand-off. The port figures above come from release 1.1's run 14,
-  whose database failed routing, DRC and LVS, as said there.
+- Release 1.1 is signed off (run 16, SIGNOFF PASS); the views of that run
+  are the hand-off, and the port figures above come from them.
 - In release 1.1 every SRAM clock and six register groups are gated. The
   chip sees no change at the ports, but the block's clock pin power falls
   with its SRAM access duty (see *Elche-PNI implementation plan*, Workload
   power).
-- The static drop is 1.96% on VDD and 2.78% on VSS (run 11) of the
+- The static drop is 1.41% on VDD and 2.59% on VSS (run 16) of the
   specification's 3%, with the bump plan above; a drop at chip level adds
   to it.
 - Timing through the SRAMs rests on their typical-only views, so the

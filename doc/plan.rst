@@ -333,6 +333,14 @@ delay only takes OCV off paths whose registers share little of the tree,
 so skew is never traded for insertion delay. Hold at FF, the SRAM inputs'
 50 ps included, must cover whatever skew remains.
 
+Release 1.1 gives 248.0 ps of insertion delay and 50.4 ps of skew at
+sign-off (run 16), against 313.9 ps and 45.5 ps in 1.0, with 410 buffers,
+27 gates and no dummy load against 757 buffers and 583 dummy loads. Both
+targets are missed. The record of run 13 gives the causes: a gate and its
+three-level subtree take about 260 ps even from the root, and the free
+branch spreads by 47 ps of its own. Hold at FF (+5.2 ps, the SRAM inputs
+included) covers the skew that remains.
+
 Power
 -----
 
@@ -591,9 +599,9 @@ unit's stage-9 group (159) and the Farrow's word group (206). Smaller
 groups, the transform control's counters (busy 96% of the time) and the
 ring node's registers (9 uW in all at 50 MHz) stay ungated.
 
-Run 14, the first whole build of release 1.1, draws 75.6 mW: the SRAMs save
-21.8 mW as budgeted, the clock network 4.3 mW and the registers 1.4 mW, so
-6.4 mW lie under the goal.
+Run 16, the signed-off build of release 1.1, draws 75.6 mW, as run 14 did:
+the SRAMs save 21.8 mW as budgeted, the clock network 4.3 mW and the
+registers 1.4 mW, so 6.4 mW lie under the goal.
 
 Timing budget
 -------------

@@ -1,5 +1,5 @@
 Run 15: the timing ECO on run 14's routed database
-=================================================
+==================================================
 
 Run 14's routing, DRC and LVS faults came from its timing ECO. This run
 finds the cause, mends the ECO, and takes run 14's routed database from
