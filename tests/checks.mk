@@ -3,11 +3,13 @@
 # make check builds its own flow in CHECK_WORK. The other targets judge the flow in FLOW_WORK.
 CHECK_WORK ?= build/ci
 CHECK_CORES ?= 8
-# Two lanes run side by side: the flow and the checks of its database, and the checks that need
-# no flow. Each lane runs its steps in order.
-CHECK_FLOW_STEPS ?= check-flow check-placed check-early check-floorplan utilization slvt-share \
-	check-selftest
+# Steps run in two lanes side by side, in two rounds: the flow beside the checks that need no
+# flow, then the checks of the placed database beside the early sign-off. Each lane runs its
+# steps in order.
+CHECK_FLOW_STEPS ?= check-flow
 CHECK_SIDE_STEPS ?= check-vectors check-signoff check-demos
+CHECK_PLACED_STEPS ?= check-placed check-floorplan utilization slvt-share check-selftest
+CHECK_EARLY_STEPS ?= check-early
 CHECK_SIDE_CORES ?= 6
 CHECK_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_LOGS = $(FLOW_WORK)/checks
@@ -42,11 +44,14 @@ check:
 	{ $(call check_lane,$(CHECK_FLOW_STEPS)); } & \
 	{ $(call check_lane,$(CHECK_SIDE_STEPS),CHECK_CORES=$(CHECK_SIDE_CORES)); } & \
 	wait; \
+	{ $(call check_lane,$(CHECK_PLACED_STEPS)); } & \
+	{ $(call check_lane,$(CHECK_EARLY_STEPS)); } & \
+	wait; \
 	echo "check: steps, $$(($$(date +%s) - start)) s in all"
 	@cat $(CHECK_WORK)/steps.txt
 	@passed=$$(grep -c ' PASS ' $(CHECK_WORK)/steps.txt); \
 	failed=$$(grep -c ' FAIL ' $(CHECK_WORK)/steps.txt); \
-	steps=$$(echo $(CHECK_FLOW_STEPS) $(CHECK_SIDE_STEPS) | wc -w); \
+	steps=$$(echo $(CHECK_FLOW_STEPS) $(CHECK_SIDE_STEPS) $(CHECK_PLACED_STEPS) $(CHECK_EARLY_STEPS) | wc -w); \
 	echo "$$passed passed, $$failed failed of $$steps"; \
 	test $$failed -eq 0 && test $$passed -eq $$steps
 
