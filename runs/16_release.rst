@@ -101,6 +101,21 @@ Nothing is pending, so the release bars hold. Every recorded figure lies
 within 2% of ``runs/signoff.csv``, which run 15 wrote: run 16 reproduces
 run 15's figures exactly, as both route the same design on 8 threads.
 
+Second build: run 17
+--------------------
+
+``make signoff FLOW_CORES=8`` from a second fresh clone of commit 50c86b9,
+with an empty HOME, started 40 minutes after run 16 on the same machine
+and took 2 hours 22 minutes. It ended::
+
+    figures: bench_block_cycles=2450 bench_underflows=0 synth_cells=60539 die_area_um2=24749 core_area_um2=23797 cell_area_um2=8576.4 wire_length_um=2.5331e+05 power_mw=75.6 period_ns=0.943 setup_slack_ns=0.00335 hold_slack_ns=0.005238 ...
+    SIGNOFF PASS elche_pni: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+All 94 figures of its report equal run 16's, its final netlist and DEF are
+the same files byte for byte, its views give the same port figures, and the
+own checks passed (23 of 23, 28 of 28, 57.59%, 11.94%). The figures of the
+README hold for a fresh build of the release commit.
+
 What was not run
 ----------------
 

@@ -24,6 +24,7 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 14     d372669  Whole sign-off    +3.8      0         +5.5 FF     0         fail   24,749 die
 15     18b8007  ECO, sign-off     +3.4      0         +5.2 FF     0         0      24,749 die
 16     50c86b9  Release, PASS     +3.4      0         +5.2 FF     0         0      24,749 die
+17     50c86b9  Whole sign-off    +3.4      0         +5.2 FF     0         0      24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing after its second repair at global route, not
@@ -41,7 +42,8 @@ routing), ``08_grid.rst`` (the drop of run 06 by segment, and the grids),
 first whole build: 75.6 mW, routing, DRC and LVS failed after the ECO's
 reroute), ``15_eco.rst`` (the ECO's fault found and mended on run 14's
 routed database; ``make eco-bad`` end to end), ``16_release.rst``
-(release 1.1, SIGNOFF PASS, 75.6 mW). Run 14's DRC count holds
+(release 1.1, SIGNOFF PASS, 75.6 mW; run 17, a second fresh clone of the
+same commit, with the same figures). Run 14's DRC count holds
 17,929 markers of the stock rules, which are not judged.
 ``signoff.csv`` holds the figures of run 15, written by ``signoff run
 --record``. Until run 15 it held run 09's, which runs 10 and 11 met within
