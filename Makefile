@@ -37,4 +37,5 @@ signoff:
 	$(MAKE) fourstate FOURSTATE_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
 	$(MAKE) utilization STAGE_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) slvt-share STAGE_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) spare-report STAGE_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	exit $${status:-0}

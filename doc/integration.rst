@@ -38,6 +38,7 @@ File                                  Contents                                  
 ``elche_pni_MODE.sdc``                Constraints resolved on the routed database  OpenSTA, for the timing of the source constraints
 ``elche_pni.odb``, ``elche_pni.def``  Routed database and DEF                      OpenROAD, for the same instances, nets and pins
 ``elche_pni_scan_chains.txt``         Flops of each chain by position              OpenROAD, for a scan flop of the netlist at each
+``elche_pni_spares.txt``              Spare cells: name, cell and place            OpenROAD, for the same cell at the same place in the DEF
 ``memories/``                         Memory set-up script, SRAM LEF and Liberty   OpenROAD and OpenSTA, with the DEF and the netlists
 ====================================  ===========================================  ==========================================================
 
@@ -250,6 +251,27 @@ of each chain by position from ``scan_in``. Each stage inverts, because the
 scan flop ``SDFH`` has only an inverted output. In the views run the chains
 held 357 or 358 flops each and chain 19 held 103, against a limit of 500.
 The four reset-synchronizer flops are in no chain.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a later fix can be made by changing
+metal and via masks only. They sit in clusters of 22 cells named
+``spare_CLUSTER_KINDn``: two scan flops, four each of NAND2, NOR2 and
+inverters, two each of AOI22, OAI22 and XOR2, one BUFx4 and the cluster's
+own TIELO. Every input of a spare is tied low by that TIELO and every
+output is open, so the spares do nothing until a change wires them in. The
+spare flops are clocked from the block's tree like any register and are in
+no scan chain.
+
+``elche_pni_spares.txt`` lists each spare by name with its cell and the x
+and y of its lower-left corner in um from the block's origin, one line
+each, from the final database. You need it only when a metal-only change is
+planned for a chip that holds the block. Keep it with the block's views, and
+add the block's placement in the chip to find a spare there. Nothing outside
+the block connects to a spare, and the abstract hides them like every other
+cell. *Elche-PNI implementation plan*, sections Spare cells and Metal-only
+changes, gives the mix, the cover and how a change is made.
 
 SRAM views
 ----------

@@ -613,3 +613,172 @@ bits is split over two register stages, adders stay under about 36 bits a
 stage, and the 32-bit phase accumulator is the only loop. An SRAM read
 (218 ps in the typical view, derated 10%) with the 4:1 mux fits with margin.
 SLVT cells are used only where timing needs them, at most 32% of all cells.
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a fix after tape-out can change the
+metal and via masks only. The flow adds them after global placement, once
+the chains are stitched (``flow/spares.tcl``), so synthesis, the equivalence
+proofs and the testbench see the same design as in release 1.1.
+
+Mix
+~~~
+
+Spares sit in clusters, and each cell is named ``spare_CLUSTER_KINDn``, for
+example ``spare_07_nand2`` or ``spare_ring_flop1``.
+
+====  =======================  =====  =========  =============
+Kind  Cell                     Count  Area, um2  Tied pins
+====  =======================  =====  =========  =============
+flop  ``SDFHx1_ASAP7_75t_L``   2      0.729      6 (D, SI, SE)
+nand  ``NAND2x1_ASAP7_75t_L``  4      0.350      8
+nor   ``NOR2x1_ASAP7_75t_L``   4      0.350      8
+inv   ``INVx1_ASAP7_75t_L``    4      0.175      4
+aoi   ``AOI22x1_ASAP7_75t_L``  2      0.292      8
+oai   ``OAI22x1_ASAP7_75t_L``  2      0.292      8
+xor   ``XOR2x1_ASAP7_75t_L``   2      0.350      4
+buf   ``BUFx4_ASAP7_75t_L``    1      0.102      1
+tie   ``TIELOx1_ASAP7_75t_L``  1      0.044      drives 47
+All                            22     2.68       47
+====  =======================  =====  =========  =============
+
+The flop is the one that the scan stage uses most, and the gates are at x1
+drive or more, because the xp and x1p sizes are on the don't-use list. The
+stage refuses a gate that the list names. A cluster holds enough for one
+register bit with its load, clear and read path, or a few gates of select
+or saturation logic.
+
+Every input of a gate is on the cluster's own TIELO and every output is
+open. The gates, the TIELO and its net carry dont_touch, so that no repair
+sizes, buffers or removes them. The spare flops carry none, because the
+tree builder stops on a dont_touch cell (ODB-0370). Their D, SI and SE are
+on the TIELO and QN is open. Their clock pin is put on the clock port's net
+before the tree is built, and the clock tree stage hangs them on a free leaf
+next to their cluster like any register. The two flops of the cluster
+nearest the ring node take ``ring_clk`` and all others ``clk``. The spare
+flops are in no chain, and they are the second exception to full scan after
+the four reset-synchronizer flops. The placed-database scan check accepts a
+flop outside the chains only when it is one of those four or a ``spare_*``
+flop whose D, SI and SE are on a TIELO.
+
+The 47 tied pins load the TIELO with 32.5 to 45.3 fF of pin capacitance at
+SS (fall and rise) and about 1.4 fF of wire at placement, 33.9 to 46.7 fF
+in all. The kit's ``TIELOx1`` has no ``max_capacitance`` and no timing arc
+in the slow or the fast Liberty, so neither repair nor the sign-off
+command's capacitance check has a limit to hold the net to, and the net
+carries a static level that no path times. One TIELO therefore serves the
+whole cluster.
+
+Cover
+~~~~~
+
+The clusters cover the standard-cell area, so that every register lies
+within 25 um of a cluster's centre. The candidate points lie on a lattice
+of 2.16 um (eight rows by 40 sites), wherever a cluster's footprint of four
+rows by 2.9 um fits on free rows. A lattice point on a macro, on the rows
+that its halo cuts or on a pin-side blockage is not a candidate, so the
+cover takes the free rows next to it instead and never drops the
+registers beside a macro's pins. A regular grid that drops its points on
+buffer B would leave those registers 33 um away.
+
+The cover is greedy. Each round takes the candidate that reaches the most
+registers still uncovered within 24 um, and the first in lattice order on a
+tie, until every register is reached. The 1 um kept below the target
+allows for legalization and the later repairs, which move the cells a
+little. A cluster then goes to the free point nearest the centre of each
+unit where changes most often land: the register file (``u_regs``), the
+ring node (``u_ring_node``), the transform control (``u_xform_ctrl``) and
+the output stage with the matrix, the DC offset and the IQ out registers
+(``u_iq_corr``). The same placement always gives the same clusters.
+
+You judge the spares with ``make spare-report STAGE_ODB=...``. It lists each
+cluster with its cells and places, and fails unless every cluster holds the
+full mix, every spare is placed, tied and unread, the flops sit on their
+clock, dont_touch is set as above and no register lies more than 25 um
+from a cluster's centre. ``make check`` runs it on the placed database and
+``make signoff`` on the final one. The figures below come from the placed
+database of the release 1.2 flow.
+
+=================================  =========================  ==========
+Figure                             Plan                       Placed
+=================================  =========================  ==========
+Clusters in the cover              about 27                   25
+Clusters by the four units         4                          4
+Spare cells                        about 680                  638
+Spare cell area                    2.68 um2 a cluster         77.8 um2
+Share of the core                  under 0.5%                 0.33%
+Share of the logic cells           about 1.2%                 1.06%
+Largest register distance          25 um                      24.19 um
+=================================  =========================  ==========
+
+The greedy cover needs fewer points than the plan's estimate, because it
+follows the registers rather than the outline, and its last few points
+each reach only a few registers beside the macros.
+
+Typical changes
+~~~~~~~~~~~~~~~
+
+=================================================  ==================================
+Change                                             Spares used
+=================================================  ==================================
+Invert or gate one control signal                  one INV, NAND2 or NOR2
+Add a term to a select or a saturation test        one AOI22 or OAI22, or an XOR2
+                                                   for a compare
+Add a register bit with load, clear and read       one flop, one AOI22, one NOR2 and
+                                                   two inverters (``SDFH`` has only
+                                                   QN), and a NAND2 or AOI22 on the
+                                                   read path
+Drive a longer net from the new logic              one BUFx4
+=================================================  ==================================
+
+A spare flop that a change uses is stitched into the nearest chain of its
+clock in metal, between two neighbours of that chain, and the chain list of
+the change records it.
+
+Metal-only changes
+------------------
+
+A change after tape-out starts from the released design, and no patch is
+made in release 1.2. The release's RTL and scripts stay as they are, so
+that ``make`` rebuilds its database. The change is an ECO: a script on that
+database, with any RTL or test change as a patch in ``eco/`` that ``make``
+applies to a copy, and a sign-off configuration of its own with the same
+limits.
+
+#. Rebuild the released routed database from the release commit in a fresh
+   clone, and check that its figures equal the release's record.
+#. Write the patch script. It names each pin change by query: a spare found
+   by name in the cluster nearest the change (the hand-off's spare list
+   gives every place), a spare input taken off its TIELO onto a net, and a
+   spare output put on the pin that it now drives. The database refuses to
+   reconnect a pin of a dont_touch cell or net (ODB-0370, ODB-0372), so the
+   script clears dont_touch on each spare that it uses and on its cluster's
+   tie net first. A used flop is stitched into its chain as above.
+#. Route only the changed nets. The base layers and the wiring of every
+   unchanged net are held: start an incremental global route, make the
+   edits, destroy the wires of each changed net, end the incremental route
+   and route in detail. The router may still move a neighbour's wires, so
+   hold them, where a change needs it, by routing in a scratch session from
+   the DEF with every other net made special, and splice the changed nets'
+   wiring back (the sign-off command's notes on closing, section ECOs).
+#. Save the result as the fill stage of a new flow variant, and write the
+   final report and the GDS from it.
+#. Run the whole sign-off with the change's configuration. Its
+   ``[frozen]`` section names the released database as the start, keeps
+   ``base_layers`` (the same cells in the same places, fill too), ``pins``
+   and ``outline``, and lists the spares that the change uses under
+   ``except`` with a reason. Its ``files.synth`` is the synthesis of the
+   changed RTL, so that ``equiv`` proves the final netlist against it.
+
+::
+
+    [frozen]
+    start = "build/release/6_final.odb"
+    keep = ["base_layers", "pins", "outline"]
+    except = ["spare_07_nand0", "spare_07_inv1"]
+    reason = "cluster 07's NAND2 and inverter take the new select term"
+
+The spare report then counts the used spares as read and no longer tied.
+The change lists those items as open with its own name, and every unused
+spare must still pass.

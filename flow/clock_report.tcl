@@ -190,41 +190,28 @@ foreach clock {clk ring_clk} {
             $clock $corner $mean $least $largest [expr {$largest - $least}] [llength $registers]]
     }
 
-    # Compare each gated branch and the free branch
-    foreach gate [concat [list ""] [dict keys $::gates]] {
-        set pins {}
-        foreach sink $registers {
-            if {[lindex $sink 2] eq $gate} {
-                lappend pins [lindex $sink 0]
-            }
+    # Compare the leaf driver kinds
+    set kinds [dict create]
+    foreach sink $registers {
+        set driver [lindex $sink 3]
+        if {$driver eq ""} {
+            set kind "no driver"
+        } else {
+            set kind [[[$block findInst $driver] getMaster] getName]
         }
+        dict lappend kinds $kind [lindex $sink 0]
+        dict set leaf_kind($kind) $driver 1
+    }
+    dict for {kind pins} $kinds {
         set text {}
         foreach corner $corners {
-            if {[llength $pins] == 0} {
-                break
-            }
             lassign [spread [lmap pin $pins {arrival $pin $clock $corner}]] mean least largest
             lappend text [format "%s %.1f (%.1f to %.1f) skew %.1f" $corner $mean $least $largest [expr {$largest - $least}]]
         }
-        if {$gate eq ""} {
-            puts "clock report: $clock free branch, [llength $pins] registers, ps [join $text {, }]"
-            continue
-        }
-        if {[llength $pins] == 0} {
-            continue
-        }
-        set units [dict create]
-        foreach pin $pins {
-            dict incr units [lindex [split $pin .] 0]
-        }
-        puts "clock report: $clock gate $gate clocks [join [lmap {unit count} $units {set unit "$count in $unit"}] {, }]"
-        set gate_text {}
-        foreach corner $corners {
-            lappend gate_text [format "%s %.1f" $corner [arrival $gate/CLK $clock $corner]]
-        }
-        puts "clock report: $clock gate $gate at level [dict get $::gates $gate], [llength $pins] registers,\
-            ps [join $text {, }]; gate clock pin [join $gate_text {, }]"
+        puts "clock report: $clock leaf driver $kind, [dict size $leaf_kind($kind)] leaves, [llength $pins] registers,\
+            ps [join $text {, }]"
     }
+    array unset leaf_kind
 
     # Compare the SRAM clock pins with the register mean
     foreach sink $macros {
@@ -314,6 +301,50 @@ foreach inst [$block getInsts] {
     set enable [least_slack [get_pins $gate/ENA] max [lindex $::env(CORNERS) 0]]
     puts "clock report: SRAM [$inst getName] gate $gate enable setup $enable at [lindex $::env(CORNERS) 0],\
         input hold $hold at [lindex $::env(CORNERS) end]"
+}
+# Show each register gate group: its enable, clones, their spread and enable setup at the slow corner
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set registers 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        dict lappend groups [[[$inst findITerm ENA] getNet] getName] [list $inst $registers]
+    }
+}
+dict for {enable members} $groups {
+    set xs [lmap member $members {expr {[[[lindex $member 0] getBBox] xMin] / double($dbu)}}]
+    set ys [lmap member $members {expr {[[[lindex $member 0] getBBox] yMin] / double($dbu)}}]
+    set source $enable
+    set buffers 0
+    set net [$block findNet $enable]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        incr buffers
+        set net [[$driver findITerm A] getNet]
+        set source [$net getName]
+    }
+    set pins [lmap member $members {set pin "[[lindex $member 0] getName]/ENA"}]
+    puts [format "clock report: enable %s from %s, %d gates over %.0f x %.0f um, %d registers, %d buffer levels from its source, setup %s at %s" \
+        $enable $source [llength $members] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+        [tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] $buffers \
+        [least_slack [get_pins $pins] max [lindex $::env(CORNERS) 0]] [lindex $::env(CORNERS) 0]]
 }
 report_checks -to [get_pins -hierarchical */ENA] -path_delay max -corner [lindex $::env(CORNERS) 0] -format full_clock_expanded
 

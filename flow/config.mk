@@ -71,8 +71,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 # Spread the cells to 62% locally, a little above the 56% average, so that the channels keep room for repair buffers.
 export PLACE_DENSITY = 0.62
 
-# Stitch the chains by location once the cells are placed.
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+# Stitch the chains by location once the cells are placed, then add the spare cells.
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 
 # Connect the supplies of repair buffers before legalization, so the placed database has no floating supply pin.

@@ -211,7 +211,7 @@ VIEWS_RUN = $(call VIEWS_SESSION,$(VIEWS_DIR),$(VIEWS_WORK))
 # The func mode holds scan_en low, so the timing model has no arcs on the scan ports.
 VIEW_MODEL_UNTIMED = scan_*
 
-VIEW_FILES = elche_pni.odb elche_pni.def elche_pni.gds elche_pni.v elche_pni_power.v elche_pni_scan_chains.txt elche_pni.lef \
+VIEW_FILES = elche_pni.odb elche_pni.def elche_pni.gds elche_pni.v elche_pni_power.v elche_pni_scan_chains.txt elche_pni_spares.txt elche_pni.lef \
 	$(foreach corner,$(VIEW_CORNERS),elche_pni_$(corner).lib elche_pni_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),elche_pni_$(mode).sdc) memories MANIFEST.txt
 
@@ -244,6 +244,9 @@ views: memories
 
 	@echo "views: abstract and power-aware netlist"
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+
+	@echo "views: spare cell list"
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_spares.tcl RUN_LOG_NAME_STEM=views_spares
 
 	@echo "views: stand-alone constraints of each mode"
 	for mode in $(VIEW_MODES); do \
@@ -306,6 +309,11 @@ views-bad:
 	else \
 		echo "views-bad: FAIL, the covered pins were not found"; exit 1; \
 	fi
+
+# Spare cells of a saved database (STAGE_ODB): clusters, ties, open outputs and the cover
+.PHONY: spare-report
+spare-report:
+	@STAGE_ODB=$(STAGE_ODB) openroad -exit -no_splash scripts/spare_report.tcl
 
 # Layout pictures from the placed and the routed design
 PICTURE_DIR = build/pictures

@@ -36,6 +36,52 @@ foreach inst [$def_block getInsts] {
 }
 check {$unplaced == 0} "DEF has $unplaced unplaced instances"
 
+# Read back the spare list against the DEF
+set spare_file $views/${design}_spares.txt
+set def_dbu [$def_block getDbUnitsPerMicron]
+set listed 0
+set spare_faults {}
+if {[file readable $spare_file]} {
+    set handle [open $spare_file]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+} else {
+    set lines {}
+    lappend spare_faults "$spare_file is missing"
+}
+foreach line $lines {
+    if {[regexp {^#} $line]} {
+        continue
+    }
+    if {![regexp {^(spare_\S+) (\S+) ([0-9]+\.[0-9]+) ([0-9]+\.[0-9]+)$} $line -> name cell x y]} {
+        lappend spare_faults "unread line '$line'"
+        continue
+    }
+    incr listed
+    set inst [$def_block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend spare_faults "$name is not in the DEF"
+        continue
+    }
+    lassign [$inst getLocation] def_x def_y
+    if {[[$inst getMaster] getName] ne $cell || round($x * $def_dbu) != $def_x - [$def_die xMin]
+        || round($y * $def_dbu) != $def_y - [$def_die yMin]} {
+        lappend spare_faults "$name is [[$inst getMaster] getName] at [expr {double($def_x - [$def_die xMin]) / $def_dbu}],\
+            [expr {double($def_y - [$def_die yMin]) / $def_dbu}] in the DEF, $cell at $x, $y in the list"
+    }
+}
+set def_spares 0
+foreach inst [$def_block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr def_spares
+    }
+}
+foreach fault [lrange $spare_faults 0 9] {
+    puts "views: $fault"
+}
+check {[llength $spare_faults] == 0 && $listed == $def_spares && $def_spares > 0} \
+    "spare list names $listed spares, the DEF $def_spares, [llength $spare_faults] differ"
+
 # Read the abstract as a library of its own
 set library [odb::read_lef $def_db $views/$design.lef]
 set master [$library findMaster $design]

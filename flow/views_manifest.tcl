@@ -12,6 +12,7 @@ set kinds {
     {elche_pni.v          "copy of the flow's final netlist"                  "netlist without supplies"}
     {elche_pni_power.v    "flow/views_abstract.tcl, write_verilog"            "netlist with supplies, every instance"}
     {elche_pni_scan_chains.txt "copy of the flow's chain list"                "scan chains, flops by position"}
+    {elche_pni_spares.txt "flow/views_spares.tcl"                             "spare cells, name, cell and place"}
     {elche_pni.lef        "flow/views_abstract.tcl"                           "abstract, M8 and M9 supply pins"}
     {elche_pni_*.lib      "flow/views.tcl, write_timing_model"                "timing model, func mode"}
     {elche_pni_*.spef     "flow/views.tcl, extract_parasitics"                "parasitics, one rules set"}

@@ -393,7 +393,30 @@ foreach index [lsort -integer [array names chain]] {
 report_item chain_order [expr {[llength $broken] == 0}] \
     "[llength $broken] chains differ from the stitched design [join $broken {, }]"
 
-# Check that every flop but the reset synchronizers' release flops is in exactly one chain
+# Check that a flop's D, SI and SE are on a TIELO
+proc tied_low {inst} {
+    foreach pin {D SI SE} {
+        set iterm [$inst findITerm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set tie 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] eq "CORE_TIELOW"} {
+                set tie 1
+            }
+        }
+        if {!$tie} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Check that every flop is in exactly one chain
+# Only the reset synchronizers' release flops, and spare flops whose D, SI and SE are
+# tied low, stay out.
 set synchronizers {}
 foreach line [read_lines $exclude_file] {
     if {[string trim $line] ne ""} {
@@ -401,6 +424,7 @@ foreach line [read_lines $exclude_file] {
     }
 }
 set release_flops {}
+set spare_flops {}
 set outside {}
 set flops 0
 foreach inst [$block getInsts] {
@@ -421,13 +445,19 @@ foreach inst [$block getInsts] {
         if {[info exists member($name)]} {
             lappend duplicates "$name is a release flop, yet in chain $member($name)"
         }
+    } elseif {[string match spare_* $name] && ![info exists member($name)]} {
+        if {[tied_low $inst]} {
+            lappend spare_flops $name
+        } else {
+            lappend outside "$name is a spare flop with D, SI or SE off a TIELO"
+        }
     } elseif {![info exists member($name)]} {
         lappend outside $name
     }
 }
 report_item chain_membership \
     [expr {[llength $outside] == 0 && [llength $duplicates] == 0 && [llength $release_flops] == 4}] \
-    "$flops flops, [llength $release_flops] release flops of [join $synchronizers {, }] (4 expected) left out, [llength $outside] others outside every chain, [llength $duplicates] in more than one"
+    "$flops flops, [llength $release_flops] release flops of [join $synchronizers {, }] (4 expected) and [llength $spare_flops] tied spare flops left out, [llength $outside] others outside every chain, [llength $duplicates] in more than one"
 foreach line [lrange [concat $outside $duplicates] 0 19] {
     puts "  $line"
 }

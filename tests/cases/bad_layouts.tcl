@@ -122,13 +122,15 @@ odb::dbSBox_create $wire $layer [$core xMin] [$core yMin] [expr {[$core xMin] + 
 save_copy $db high_layer
 
 # SLVT heavy
-# Swap LVT and RVT cells to their SLVT twins until 40% of the cells are SLVT.
+# Swap LVT and RVT logic cells to their SLVT twins until 40% of the logic cells are SLVT.
+# Taps count for nothing, and the spares' dont_touch refuses a swap, so both are left alone.
 set db [open_copy]
 set block [[$db getChip] getBlock]
 set cells {}
 set slvt 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![$inst isDoNotTouch]} {
         lappend cells $inst
         if {[string match *_SL [[$inst getMaster] getName]]} {
             incr slvt
@@ -148,6 +150,62 @@ foreach inst $cells {
 }
 puts "bad_layouts: $slvt of [llength $cells] cells are SLVT"
 save_copy $db slvt_heavy
+
+# Find an instance by name pattern
+proc find_named {block pattern} {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no instance matches $pattern"
+}
+
+# Find the output net of a register of the design
+proc logic_net {block} {
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            set net [[$inst findITerm QN] getNet]
+            if {$net ne "NULL"} {
+                return $net
+            }
+        }
+    }
+    error "no register drives a net"
+}
+
+# Move a pin from its spare tie onto another net
+# dont_touch on the tie net and the gate would refuse the change, so it is cleared first.
+proc retie {iterm net} {
+    set tie_net [$iterm getNet]
+    if {$tie_net eq "NULL" || ![string match spare_* [$tie_net getName]]} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a spare tie"
+    }
+    $tie_net setDoNotTouch 0
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    puts "bad_layouts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$tie_net getName] to [$net getName]"
+}
+
+# Spare faults
+# Remove one spare NAND and put an input of one spare NOR on a register's output.
+set db [open_copy]
+set block [[$db getChip] getBlock]
+set removed [find_named $block spare_*_nand0]
+puts "bad_layouts: removed [$removed getName]"
+$removed setDoNotTouch 0
+[[$removed findITerm A] getNet] setDoNotTouch 0
+odb::dbInst_destroy $removed
+retie [[find_named $block spare_*_nor0] findITerm A] [logic_net $block]
+save_copy $db spare_faults
+
+# Spare flop on logic
+# Put the D input of one spare flop on a register's output.
+set db [open_copy]
+set block [[$db getChip] getBlock]
+retie [[find_named $block spare_*_flop0] findITerm D] [logic_net $block]
+save_copy $db spare_flop_logic
 
 # Broken chain file
 # Join chain 1 to chain 0, drop the last flop of chain 2 and add chain 3's first flop to chain 19.

@@ -1,0 +1,347 @@
+# Spare cell report
+
+set odb_file $::env(STAGE_ODB)
+set check_name spare_report
+set check_open_allowed 1
+source scripts/check_items.tcl
+
+# Cells of one cluster by kind: count and master pattern
+set mix {
+    flop 2 SDFHx*
+    nand 4 NAND2x*
+    nor  4 NOR2x*
+    inv  4 INVx*
+    aoi  2 AOI22x*
+    oai  2 OAI22x*
+    xor  2 XOR2x*
+    buf  1 BUFx4*
+    tie  1 TIELOx*
+}
+set kinds [lmap {kind count pattern} $mix {set kind}]
+set register_reach 25.0
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Read the database
+puts "spare_report: reading $odb_file"
+if {![file readable $odb_file]} {
+    report_item database 0 "$odb_file is missing"
+    finish_check
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Sort the spares into clusters by name
+array set members {}
+set misnamed {}
+set registers {}
+set ring_cells {}
+set cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match DECAP* [$master getName]] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        incr cells
+    }
+    if {[string match spare_* $name]} {
+        if {[regexp {^spare_([A-Za-z0-9]+)_([a-z]+)(\d+)$} $name -> cluster kind number] && $kind in $kinds} {
+            lappend members($cluster) [list $kind $number $inst]
+        } else {
+            lappend misnamed $name
+        }
+        continue
+    }
+    if {[string first u_ring_node. $name] == 0} {
+        lappend ring_cells $inst
+    }
+    if {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $inst
+    }
+}
+set clusters [lsort -dictionary [array names members]]
+puts "spare_report: [llength $clusters] clusters, [llength $registers] registers"
+
+# Check each cluster's cells and masters
+set mix_faults {}
+set spares {}
+foreach cluster $clusters {
+    foreach {kind count pattern} $mix {
+        set found [lsearch -all -inline -index 0 $members($cluster) $kind]
+        set numbers [lsort -integer [lmap entry $found {lindex $entry 1}]]
+        set expected {}
+        for {set number 0} {$number < $count} {incr number} {
+            lappend expected $number
+        }
+        if {$numbers ne $expected} {
+            lappend mix_faults "cluster $cluster holds $kind [join $numbers {, }], expected [join $expected {, }]"
+        }
+        foreach entry $found {
+            set master [[lindex $entry 2] getMaster]
+            if {![string match $pattern [$master getName]] || [regexp {x1p|xp} [$master getName]]} {
+                lappend mix_faults "[[lindex $entry 2] getName] is [$master getName], expected $pattern at x1 or more"
+            }
+        }
+    }
+    foreach entry $members($cluster) {
+        lappend spares [lindex $entry 2]
+    }
+}
+foreach name $misnamed {
+    lappend mix_faults "$name is named outside spare_<cluster>_<kind><n>"
+}
+report_item clusters [expr {[llength $clusters] > 0 && [llength $mix_faults] == 0}] \
+    "[llength $clusters] clusters of 22 cells, [llength $spares] spares, [llength $mix_faults] faults in the mix"
+foreach line [lrange $mix_faults 0 19] {
+    puts "  $line"
+}
+
+# List each cluster with its cells and places
+array set cluster_centre {}
+foreach cluster $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members($cluster) {
+        lassign [centre [lindex $entry 2]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members($cluster)]
+    set cluster_centre($cluster) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "  cluster %s: %d cells, centre (%.2f, %.2f) um" $cluster $count \
+        [microns [lindex $cluster_centre($cluster) 0]] [microns [lindex $cluster_centre($cluster) 1]]]
+    foreach entry [lsort -dictionary -index 3 [lmap entry $members($cluster) {list {*}$entry [[lindex $entry 2] getName]}]] {
+        set inst [lindex $entry 2]
+        lassign [$inst getLocation] x y
+        puts [format "    %-22s %-22s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+    }
+}
+
+# Check that every spare is placed inside the core
+set unplaced {}
+foreach inst $spares {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend unplaced "[$inst getName] is [string tolower [$inst getPlacementStatus]] at [microns [$box xMin]], [microns [$box yMin]] um"
+    }
+}
+report_item placed [expr {[llength $spares] > 0 && [llength $unplaced] == 0}] \
+    "[llength $unplaced] of [llength $spares] spares are unplaced or outside the core"
+foreach line [lrange $unplaced 0 19] {
+    puts "  $line"
+}
+
+# Check that every spare input is on its own cluster's TIELO
+# A flop's clock is the one input that stays off the tie.
+set untied {}
+set tie_loads {}
+foreach cluster $clusters {
+    set tie [lsearch -inline -index 0 $members($cluster) tie]
+    set tie_net "NULL"
+    if {$tie ne ""} {
+        set tie_net [[[lindex $tie 2] findITerm L] getNet]
+    }
+    if {$tie_net eq "NULL"} {
+        lappend untied "cluster $cluster has no TIELO net"
+        continue
+    }
+    set own 0
+    foreach entry $members($cluster) {
+        lassign $entry kind number inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || ($kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK")} {
+                continue
+            }
+            if {[$iterm getNet] ne $tie_net} {
+                set net [$iterm getNet]
+                lappend untied "[$inst getName]/[[$iterm getMTerm] getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+            } else {
+                incr own
+            }
+        }
+    }
+
+    # The tie drives its own cluster and nothing else
+    set loads 0
+    set drivers 0
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+            if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+                lappend untied "[$tie_net getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {$drivers != 1 || [llength [$tie_net getBTerms]] > 0} {
+        lappend untied "[$tie_net getName] has $drivers drivers and [llength [$tie_net getBTerms]] ports"
+    }
+    lappend tie_loads $loads
+}
+set tie_loads [lsort -integer -unique $tie_loads]
+report_item tied [expr {[llength $clusters] > 0 && [llength $untied] == 0}] \
+    "[llength $untied] spare inputs off their cluster's TIELO, each TIELO drives [join $tie_loads { or }] pins"
+foreach line [lrange $untied 0 19] {
+    puts "  $line"
+}
+
+# Check that no spare output is read
+set read {}
+foreach inst $spares {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set readers [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr readers
+            }
+        }
+        if {$readers > 0} {
+            lappend read "[$inst getName]/[[$iterm getMTerm] getName] drives $readers pins on [$net getName]"
+        }
+    }
+}
+report_item unread [expr {[llength $spares] > 0 && [llength $read] == 0}] \
+    "[llength $read] spare outputs are read"
+foreach line [lrange $read 0 19] {
+    puts "  $line"
+}
+
+# Check dont_touch: set on the gates and ties, clear on the flops for the tree builder
+set touch_faults {}
+foreach inst $spares {
+    set flop [string match SDFH* [[$inst getMaster] getName]]
+    if {$flop == [$inst isDoNotTouch]} {
+        lappend touch_faults "[$inst getName] has dont_touch [expr {[$inst isDoNotTouch] ? {set} : {clear}}]"
+    }
+}
+report_item dont_touch [expr {[llength $spares] > 0 && [llength $touch_faults] == 0}] \
+    "[llength $touch_faults] spares with dont_touch set on a flop or clear on a gate"
+foreach line [lrange $touch_faults 0 19] {
+    puts "  $line"
+}
+
+# Trace a clock pin back to its port through clock gates, buffers and inverters
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Check the spare flops' clocks
+# The cluster nearest the ring node takes ring_clk, every other clk.
+set ring_cluster ""
+if {[llength $ring_cells]} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $ring_cells {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set ring_x [expr {$sum_x / [llength $ring_cells]}]
+    set ring_y [expr {$sum_y / [llength $ring_cells]}]
+    set nearest 1e18
+    foreach cluster $clusters {
+        lassign $cluster_centre($cluster) x y
+        set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set ring_cluster $cluster
+        }
+    }
+}
+set clock_faults {}
+array set clocked {clk 0 ring_clk 0}
+foreach cluster $clusters {
+    set expected [expr {$cluster eq $ring_cluster ? "ring_clk" : "clk"}]
+    foreach entry [lsearch -all -inline -index 0 $members($cluster) flop] {
+        set inst [lindex $entry 2]
+        set port [clock_port [$inst findITerm CLK]]
+        if {$port ne $expected} {
+            lappend clock_faults "[$inst getName] is clocked from '$port', expected $expected"
+        } else {
+            incr clocked($port)
+        }
+    }
+}
+report_item clocks [expr {$ring_cluster ne "" && [llength $clock_faults] == 0}] \
+    "spare flops on clk $clocked(clk), on ring_clk $clocked(ring_clk) (cluster [expr {$ring_cluster eq {} ? {none} : $ring_cluster}], nearest the ring node), [llength $clock_faults] on another clock"
+foreach line [lrange $clock_faults 0 19] {
+    puts "  $line"
+}
+
+# Find the register farthest from its nearest cluster
+set farthest 0.0
+set farthest_name ""
+foreach inst $registers {
+    lassign [centre $inst] x y
+    set nearest 1e18
+    foreach cluster $clusters {
+        lassign $cluster_centre($cluster) cluster_x cluster_y
+        set nearest [expr {min($nearest, hypot($x - $cluster_x, $y - $cluster_y))}]
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+    }
+}
+set farthest [microns $farthest]
+puts [format "FIGURE spare_distance_um %.2f" $farthest]
+report_item distance [expr {[llength $clusters] > 0 && [llength $registers] > 0 && $farthest <= $register_reach}] \
+    [format "the farthest register, %s, lies %.2f um from a cluster's centre, at most %.0f" \
+        $farthest_name $farthest $register_reach]
+
+# Report the share of cells and core
+set spare_area 0.0
+foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts "FIGURE spare_clusters [llength $clusters]"
+puts "FIGURE spare_cells [llength $spares]"
+puts [format "FIGURE spare_cell_pct %.2f" [expr {$cells ? 100.0 * [llength $spares] / $cells : 0}]]
+puts [format "FIGURE spare_core_pct %.2f" [expr {100.0 * $spare_area / $core_area}]]
+puts [format "spare_report: %d spares of %d logic cells, %.1f um2 of %.1f um2 of core" \
+    [llength $spares] $cells $spare_area $core_area]
+finish_check
