@@ -612,7 +612,8 @@ about 720 ps of logic per stage. Every multiply of more than about 10 by 10
 bits is split over two register stages, adders stay under about 36 bits a
 stage, and the 32-bit phase accumulator is the only loop. An SRAM read
 (218 ps in the typical view, derated 10%) with the 4:1 mux fits with margin.
-SLVT cells are used only where timing needs them, at most 32% of all cells.
+SLVT cells are used only where timing needs them, at most 32% of the logic
+cells (fill, decap, tap and other physical-only cells are not counted).
 
 Spare cells
 -----------
