@@ -1,11 +1,9 @@
-# Clock gate taps
+# Clock leaf balance
 
-# The tree builder builds every clock net on its own with -no_insertion_delay, so each gate
-# starts at the depth of a leaf and its registers arrive a gate and a subtree after the free
-# registers. Each gate is moved up its own tree to the net whose arrival, plus the gate and the
-# subtree below it, lands its registers nearest the free registers' mean. Gates inside another
-# gate's branch move after it, inside that branch. The SRAM gates, which the build left out, are
-# hung last, each so that its macro pin lands nearest the registers that feed and capture it.
+# The trunk ends on leaf drivers: clones of the register gates and free leaf buffers. The SRAM
+# gates, which the build left out, are hung first, each so that its macro pin lands nearest the
+# registers that feed and capture it. Each early leaf is then slowed to the latest leaves by a
+# smaller driver, a delay buffer ahead of it, or both, chosen from measured arrivals.
 
 set block [ord::get_db_block]
 set ::clock_dbu [$block getDbUnitsPerMicron]
@@ -21,7 +19,7 @@ proc is_gate {inst} {
 }
 
 proc is_register {inst} {
-    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+    return [regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]
 }
 
 proc output_net {inst} {
@@ -189,154 +187,17 @@ proc move_input {gate net} {
 }
 set ::clock_taps 0
 
-# Give a stray register its own buffer
-# The builder can leave a register far from its cluster on a branch net; one 65 um from its
-# driver saw 75 ps of slew at TT, over the sign-off limit of 60 ps. Such a register, more than
-# 15 um from the driver of a net that also feeds buffers, gets a buffer beside it.
-set strays 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver [driver_inst $net]
-    if {$driver eq "NULL" || ![is_buffer $driver] && ![is_gate $driver]} {
-        continue
-    }
-    set branches 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            incr branches
-        } elseif {[is_register $inst]} {
-            lappend registers $iterm
-        }
-    }
-    if {$branches == 0} {
-        continue
-    }
-    foreach iterm $registers {
-        if {[distance_to $net [$iterm getInst]] <= 15.0} {
-            continue
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_stray_$strays"]
-        set box [[$iterm getInst] getBBox]
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block "clknet_stray_$strays"]
-        $leaf setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $leaf
-        $iterm connect $leaf
-        puts "clock balance: [[$iterm getInst] getName] on [$net getName] gets [$buffer getName]"
-        incr strays
-    }
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Target: the free registers of the core clock
-set clock_net [[$block findBTerm clk] getNet]
-lassign [walk_tree $clock_net] free_nets free_registers top_gates
-set target [mean_arrival $free_registers]
-puts [format "clock balance: %d free registers, mean %.1f ps at the slow corner" [llength $free_registers] $target]
-
-# Move gates up their trees, outer gates first
-# Each gate is placed three times, since its own delay follows the slew of the tap it gets.
-proc balance_gates {gates target} {
-    set pending $gates
-    set depth 0
-    set excess {}
-    while {[llength $pending] > 0} {
-        set moves {}
-        foreach gate $pending {
-            lassign [walk_tree [output_net $gate]] gate_nets gate_registers inner_gates
-            if {[llength $gate_registers] > 0} {
-                set root [tree_root [[$gate findITerm CLK] getNet]]
-                if {[string match clknet_tap_* [$root getName]]} {
-                    set root [tree_root [[[driver_inst $root] findITerm A] getNet]]
-                }
-                lappend moves [list $gate $gate_registers $root]
-            }
-        }
-        for {set round 0} {$round < 3} {incr round} {
-            foreach move $moves {
-                lassign $move gate gate_registers root
-                set latency [expr {[mean_arrival $gate_registers] - [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}]
-                lassign [walk_tree $root] candidates
-                set candidates [lmap net $candidates {expr {[string match clknet_tap_* [$net getName]] || [driver_inst $net] eq "NULL" ? [continue] : $net}}]
-                set tap [choose_tap $gate $candidates [expr {$target - $latency}]]
-                if {$tap ne "NULL"} {
-                    move_input $gate $tap
-                }
-            }
-            estimate_parasitics -placement
-        }
-        set next {}
-        foreach move $moves {
-            lassign $move gate gate_registers
-            set offset [expr {[mean_arrival $gate_registers] - $target}]
-            if {$depth == 0} {
-                lappend excess $offset
-            }
-            puts [format "clock balance: depth %d, %s on %s, %d registers at %+.1f ps from the target" \
-                $depth [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $gate_registers] $offset]
-            lassign [walk_tree [output_net $gate]] gate_nets gate_registers inner_gates
-            set next [concat $next $inner_gates]
-        }
-        set pending $next
-        incr depth
-    }
-    return $excess
-}
-
-set excess [lsort -real [balance_gates $top_gates $target]]
-
-# Delay the free branch to the gated branches
-# A gate and the tree below it take 100 to 150 ps, so even from the root the gated registers land
-# after the free ones. Buffers between the root and the free branch's first buffer delay the free
-# registers by the median excess of the outer gates, and the gates are placed again.
-set median [lindex $excess [expr {[llength $excess] / 2}]]
-set chain [expr {max(0, int(round($median / 22.0)))}]
 set root_net [[[$block findInst clkbuf_root_clk] findITerm Y] getNet]
-set free_tops {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && ![string match clkbuf_tap_* [[$iterm getInst] getName]]} {
-        lappend free_tops $iterm
-    }
-}
-set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set feed $root_net
-for {set link 0} {$link < $chain} {incr link} {
-    set buffer [odb::dbInst_create $block $master "clkbuf_delay_$link"]
-    set box [[[lindex $free_tops 0] getInst] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_delay_$link"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    set feed $net
-}
-if {$chain > 0} {
-    foreach iterm $free_tops {
-        $iterm disconnect
-        $iterm connect $feed
-    }
-}
-estimate_parasitics -placement
-set target [mean_arrival $free_registers]
-puts [format "clock balance: median outer gate %+.1f ps, %d delay buffers, free mean now %.1f ps" $median $chain $target]
-balance_gates $top_gates $target
+lassign [walk_tree $root_net] trunk_nets
 
 # Hang the SRAM gates
-# Each is first fed from its own branch's root to measure its delay to the macro pin.
+# A gate below a register gate gets a clone of that gate of its own beside it, so that it can be
+# fed from the trunk like the gates on the free clock. Each is first fed from the root to measure
+# its delay to the macro pin.
 set hookups {}
+set sram_clones 0
 foreach entry $::sram_gates {
     lassign $entry gate_name net_name macro_name pin_name
     set gate [$block findInst $gate_name]
@@ -345,41 +206,250 @@ foreach entry $::sram_gates {
     if {[llength $targets] == 0} {
         utl::error FLW 421 "no register feeds or captures $macro_name"
     }
-    [$gate findITerm CLK] connect [$block findNet $net_name]
-    lappend hookups [list $gate $macro $targets $net_name]
+    set feed $gate
+    set parent [driver_inst [$block findNet $net_name]]
+    if {$parent ne "NULL" && [is_gate $parent]} {
+        set feed [odb::dbInst_create $block [$parent getMaster] "[$parent getName]_sram[incr sram_clones]"]
+        set net [odb::dbNet_create $block "${net_name}_sram$sram_clones"]
+        $net setSigType CLOCK
+        [$feed findITerm ENA] connect [[$parent findITerm ENA] getNet]
+        [$feed findITerm SE] connect [[$parent findITerm SE] getNet]
+        [$feed findITerm GCLK] connect $net
+        [$gate findITerm CLK] connect $net
+        set box [$gate getBBox]
+        lassign [snap_to_rows [$box xMin] [expr {[$box yMin] + [[$gate getMaster] getHeight]}]] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+    } elseif {$parent ne "NULL" || ![string equal $net_name [[[$block findBTerm clk] getNet] getName]]} {
+        utl::error FLW 422 "SRAM gate $gate_name hangs on $net_name, neither the clock pin nor a register gate"
+    }
+    [$feed findITerm CLK] connect $root_net
+    lappend hookups [list $feed $gate $macro $targets]
 }
 estimate_parasitics -placement
 foreach hookup $hookups {
-    lassign $hookup gate macro targets net_name
+    lassign $hookup feed gate macro targets
     set delay [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] \
-        - [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}]
-    lassign [walk_tree [$block findNet $net_name]] candidates
-    set candidates [lmap net $candidates {expr {[string match clknet_tap_* [$net getName]] || [driver_inst $net] eq "NULL" ? [continue] : $net}}]
-    set tap [choose_tap $gate $candidates [expr {[mean_arrival $targets] - $delay}]]
+        - [get_property [get_pins "[$feed getName]/CLK"] arrival_max_rise]}]
+    set candidates [lmap net $trunk_nets {expr {[string match clknet_tap_* [$net getName]] ? [continue] : $net}}]
+    set tap [choose_tap $feed $candidates [expr {[mean_arrival $targets] - $delay}]]
     if {$tap ne "NULL"} {
-        move_input $gate $tap
+        move_input $feed $tap
     }
 }
 estimate_parasitics -placement
 foreach hookup $hookups {
-    lassign $hookup gate macro targets
-    puts [format "clock balance: %s on %s, macro pin %+.1f ps from its %d registers" [$gate getName] \
-        [[[$gate findITerm CLK] getNet] getName] \
+    lassign $hookup feed gate macro targets
+    puts [format "clock balance: %s through %s on %s, macro pin %+.1f ps from its %d registers" [$gate getName] \
+        [$feed getName] [[[$feed findITerm CLK] getNet] getName] \
         [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}] \
         [llength $targets]]
 }
 
-# Report every register's spread against the target
-set all_registers {}
+# Size the last trunk level to even out its arrivals
+# Each buffer of the level takes the size whose leaf driver inputs land nearest the level's median.
+set level_sizes $::env(CLOCK_TRUNK_SIZES)
+set level_buffers {}
 foreach inst [$block getInsts] {
-    if {[is_register $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
-        set net [[$inst findITerm CLK] getNet]
-        if {[[tree_root $net] getName] ne "ring_clk" && ![string match *ring* [[tree_root $net] getName]]} {
-            lappend all_registers "[$inst getName]/CLK"
+    if {[string match "clkbuf_trunk[llength $::env(CLOCK_TRUNK_BUFFERS)]_clk_*" [$inst getName]]} {
+        set pins {}
+        foreach iterm [[output_net $inst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
         }
+        lappend level_buffers [list $inst $pins [[$inst getMaster] getName]]
     }
 }
-set arrivals [lmap pin $all_registers {get_property [get_pins $pin] arrival_max_rise}]
-puts [format "clock balance: %d core registers, mean %.1f ps, %.1f to %.1f ps at the slow corner" \
-    [llength $arrivals] [tcl::mathop::/ [tcl::mathop::+ {*}$arrivals] [llength $arrivals]] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+foreach size $level_sizes {
+    foreach entry $level_buffers {
+        [lindex $entry 0] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    foreach entry $level_buffers {
+        lassign $entry inst pins
+        set level_arrival([$inst getName],$size) [mean_arrival $pins]
+    }
+}
+set defaults [lsort -real [lmap entry $level_buffers {
+    lassign $entry inst pins master
+    set level_arrival([$inst getName],$master)
+}]]
+set level_target [lindex $defaults [expr {[llength $defaults] / 2}]]
+foreach entry $level_buffers {
+    lassign $entry inst pins master
+    set best $master
+    foreach size $level_sizes {
+        if {abs($level_arrival([$inst getName],$size) - $level_target) < abs($level_arrival([$inst getName],$best) - $level_target)} {
+            set best $size
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+}
+estimate_parasitics -placement
+set spread [lmap entry $level_buffers {mean_arrival [lindex $entry 1]}]
+puts [format "clock balance: %d last trunk buffers aimed at %.1f ps, leaf inputs %.1f to %.1f ps" \
+    [llength $level_buffers] $level_target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# Leaf drivers of the core clock, each with its input and its registers
+proc leaf_drivers {nets} {
+    set leaves {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_gate $inst] && ![string match clkbuf_free_* [$inst getName]]} {
+                continue
+            }
+            set registers {}
+            foreach load [[output_net $inst] getITerms] {
+                if {[$load isInputSignal] && [is_register [$load getInst]]} {
+                    lappend registers "[[$load getInst] getName]/CLK"
+                }
+            }
+            if {[llength $registers] > 0} {
+                lappend leaves [list $inst $iterm $registers]
+            }
+        }
+    }
+    return $leaves
+}
+set leaves [leaf_drivers $trunk_nets]
+
+# Largest clock pin slew of a leaf's registers at the slow corner
+proc leaf_slew {registers} {
+    return [tcl::mathfunc::max {*}[lmap pin $registers {get_property [get_pins $pin] slew_max_rise}]]
+}
+
+# Slow down a leaf: a driver size and the delay buffers ahead of it
+# Each setting is one smaller size or one more buffer; a setting that breaks the slew bound is left out.
+set ::gate_sizes $::env(CLOCK_LEAF_GATE_SIZES)
+set ::buffer_sizes $::env(CLOCK_LEAF_BUFFER_SIZES)
+set ::delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set slew_bound $::env(CLOCK_LEAF_SLEW_BOUND)
+proc apply_setting {leaf size delays} {
+    lassign $leaf inst input registers
+    set sizes [expr {[is_gate $inst] ? $::gate_sizes : $::buffer_sizes}]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {min($size, [llength $sizes] - 1)}]]]
+    set name [$inst getName]
+    set feed [$input getNet]
+    while {[driver_inst $feed] ne "NULL" && [string match clkbuf_delay_* [[driver_inst $feed] getName]]} {
+        set buffer [driver_inst $feed]
+        set upper [[$buffer findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $feed
+        $input connect $upper
+        set feed $upper
+    }
+    set box [$inst getBBox]
+    for {set link 0} {$link < $delays} {incr link} {
+        set buffer [odb::dbInst_create [ord::get_db_block] $::delay_master "clkbuf_delay_${name}_$link"]
+        set net [odb::dbNet_create [ord::get_db_block] "clknet_delay_${name}_$link"]
+        $net setSigType CLOCK
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        set feed $net
+    }
+}
+
+# Balance the leaves, unless no rounds are asked for
+if {$::env(CLOCK_LEAF_ROUNDS) > 0} {
+    # Order the settings by the delay they add
+    # Every leaf takes each setting once; a setting's place in the order is its mean arrival.
+    set settings {}
+    foreach delays {0 1 2} {
+        for {set size 0} {$size < max([llength $::gate_sizes], [llength $::buffer_sizes])} {incr size} {
+            lappend settings [list $size $delays]
+        }
+    }
+    set order {}
+    foreach setting $settings {
+        foreach leaf $leaves {
+            apply_setting $leaf {*}$setting
+        }
+        estimate_parasitics -placement
+        set sum 0.0
+        set index 0
+        foreach leaf $leaves {
+            lassign $leaf inst input registers
+            set slew($index,$setting) [leaf_slew $registers]
+            set sum [expr {$sum + [mean_arrival $registers]}]
+            incr index
+        }
+        lappend order [list $setting [expr {$sum / [llength $leaves]}]]
+    }
+    set order [lmap entry [lsort -real -index 1 $order] {lindex $entry 0}]
+    puts "clock balance: settings (size, delay buffers) from fastest: [join $order {, }]"
+
+    # Aim every leaf at a late quantile of the leaves as built
+    # The latest few leaves can't be made faster, so they set the skew above the target.
+    set index 0
+    foreach leaf $leaves {
+        apply_setting $leaf 0 0
+        set step($index) [lsearch -exact $order {0 0}]
+        incr index
+    }
+    estimate_parasitics -placement
+    set built [lsort -real [lmap leaf $leaves {mean_arrival [lindex $leaf 2]}]]
+    set target [lindex $built [expr {int($::env(CLOCK_LEAF_QUANTILE) * ([llength $built] - 1))}]]
+
+    # Step each leaf one setting at a time towards the target, measuring again after each round
+    # A leaf steps back only when it is well past the target, since every step also changes the load
+    # on its trunk net and so the arrivals of its neighbours.
+    set tolerance $::env(CLOCK_LEAF_TOLERANCE)
+    for {set round 0} {$round < $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
+        set moved 0
+        set index 0
+        foreach leaf $leaves {
+            set offset [expr {[mean_arrival [lindex $leaf 2]] - $target}]
+            set next $step($index)
+            if {$offset < -$tolerance} {
+                incr next
+            } elseif {$offset > 3 * $tolerance} {
+                incr next -1
+            }
+            while {$next >= 0 && $next < [llength $order] && $slew($index,[lindex $order $next]) > $slew_bound} {
+                incr next [expr {$offset < 0 ? 1 : -1}]
+            }
+            if {$next >= 0 && $next < [llength $order] && $next != $step($index)} {
+                apply_setting $leaf {*}[lindex $order $next]
+                set step($index) $next
+                incr moved
+            }
+            incr index
+        }
+        estimate_parasitics -placement
+        set now [lmap leaf $leaves {mean_arrival [lindex $leaf 2]}]
+        puts [format "clock balance: round %d, %d leaves moved, leaf means %.1f to %.1f ps against %.1f" \
+            $round $moved [tcl::mathfunc::min {*}$now] [tcl::mathfunc::max {*}$now] $target]
+        if {$moved == 0} {
+            break
+        }
+    }
+    set counts [dict create]
+    foreach index [array names step] {
+        dict incr counts [lindex $order $step($index)]
+    }
+    puts [format "clock balance: %d leaves aimed at %.1f ps, settings (size, delay buffers): %s" [llength $leaves] $target $counts]
+}
+
+# Report the spread of each clock's registers
+foreach clock_name {clk ring_clk} {
+    set pins {}
+    lassign [walk_tree [[$block findBTerm $clock_name] getNet]] nets registers gates
+    foreach gate $gates {
+        lassign [walk_tree [output_net $gate]] gate_nets gate_registers
+        lappend registers {*}$gate_registers
+    }
+    set arrivals [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]
+    puts [format "clock balance: %s, %d registers, mean %.1f ps, %.1f to %.1f ps at the slow corner" $clock_name \
+        [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

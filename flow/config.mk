@@ -79,19 +79,45 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export PRE_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 # Clock tree
-# Buffer each clock pin, place the clock gates at the centre of their registers and the SRAM gates
-# beside their macros, and take the SRAM gates off the tree for the build.
+# Place the SRAM gates beside their macros and take them off the tree for the build, split the
+# registers into leaves under clones of their gates and free leaf buffers, buffer each clock pin,
+# and build the core clock's trunk over the leaf drivers.
 export PRE_CTS_TCL = flow/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 
-# Size the leaves for about 40 ps of slew at SS: 30 register clock pins of 0.46 fF with their wire
-# inside 25 um. Each clock net is built on its own, without the builder's balance or dummy loads;
-# the gates are then moved up the tree to balance their branches (flow/clock_balance.tcl).
+# Leaves of at most 30 register clock pins inside 25 um. A clone ICGx8DC and a free BUFx12f drive
+# a full leaf within 1 ps of each other at SS (38 and 37 ps).
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 25
+export CLOCK_LEAF_GATE = ICGx8DC_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Trunk of the core clock: two levels below the pin's buffer, listed from the top, with the
+# number of inputs that each buffer of a level drives.
+export CLOCK_TRUNK_CLOCKS = clk
+export CLOCK_TRUNK_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_FANOUTS = 5 16
+
+# The tree builder builds only the ring clock's four leaves.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -no_insertion_delay \
-	-buf_list $(CTS_BUF_LIST)
+	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load \
+	-buf_list $(CTS_BUF_LIST) -clk_nets ring_clk_root
+
+# Balance after the build (flow/clock_balance.tcl): sizes of the last trunk level, and of each
+# leaf driver kind from fastest to slowest, delay buffers, the leaves' target quantile, tolerance
+# and rounds, and the bound on a leaf's clock pin slew at SS, which keeps TT under the sign-off
+# limit of 60 ps. The leaf rounds did not settle in trial, so none are run.
+export CLOCK_TRUNK_SIZES = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+	BUFx10_ASAP7_75t_L
+export CLOCK_LEAF_GATE_SIZES = ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L \
+	ICGx4DC_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_LEAF_QUANTILE = 0.9
+export CLOCK_LEAF_TOLERANCE = 4
+export CLOCK_LEAF_ROUNDS = 0
+export CLOCK_LEAF_SLEW_BOUND = 70
 
 # Re-read the constraints on the built tree, so that port budgets follow it, then repair timing.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,11 +8,14 @@ set_wire_rc -clock -layer M5
 # Place the clock gates, and take the SRAM gates off the tree for the build
 source flow/clock_gates.tcl
 
+# Split the clock into leaves under gate clones and buffers
+source flow/clock_leaves.tcl
+
 # Buffer each clock pin
 # The port's driver (BUFx2 in the constraints) gave 86 ps of slew into the tree's first
 # buffers. One buffer at the pin takes the whole tree, so the port sees a few femtofarads.
 set block [ord::get_db_block]
-set root_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set port [$block findBTerm [get_full_name $source]]
@@ -40,3 +43,6 @@ foreach clock [all_clocks] {
             [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     }
 }
+
+# Build the trunk over the leaf drivers
+source flow/clock_trunk.tcl

@@ -1,0 +1,164 @@
+# Clock leaves
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_size $::env(CTS_CLUSTER_SIZE)
+set leaf_diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_GATE)]
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+
+# Clock sinks: flops, and the scan lockup latches
+proc is_register_master {master} {
+    return [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]
+}
+
+# Register clock pins on a net, each with its cell's centre
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_register_master [[$iterm getInst] getMaster]]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [[$iterm getInst] getName]]
+    }
+    return $sinks
+}
+
+# Bounding box diagonal of a set of sinks
+proc sink_diameter {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [expr {hypot([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Split sinks into leaves of equal size
+# Each cut divides the count across the longer side of the sinks' box, so leaves stay compact. A part
+# that keeps the size but not the diameter is cut again, so only scattered registers give small leaves.
+proc leaf_clusters {sinks size diameter} {
+    set parts [expr {max(1, ([llength $sinks] + $size - 1) / $size)}]
+    if {$parts == 1 && ([sink_diameter $sinks] <= $diameter || [llength $sinks] == 1)} {
+        return [list $sinks]
+    }
+    set parts [expr {max(2, $parts)}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lsort -index 3 $sinks]]
+    set first [expr {$parts / 2}]
+    set cut [expr {round(double([llength $sinks]) * $first / $parts)}]
+    return [concat [leaf_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+        [leaf_clusters [lrange $sorted $cut end] $size $diameter]]
+}
+
+# Macro outlines with a gap, to keep leaf drivers out of them
+set leaf_gap [expr {round(0.54 * $dbu)}]
+set ::leaf_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::leaf_macros [list [expr {[$box xMin] - $leaf_gap}] [expr {[$box yMin] - $leaf_gap}] \
+            [expr {[$box xMax] + $leaf_gap}] [expr {[$box yMax] + $leaf_gap}]]
+    }
+}
+
+# Place a leaf driver at the centre of its sinks, beside any macro it falls on
+proc place_leaf_driver {inst sinks} {
+    set count [llength $sinks]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+    set width [[$inst getMaster] getWidth]
+    foreach box $::leaf_macros {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set x [expr {$x - $left < $right - $x ? $left - $width : $right + $width}]
+        }
+    }
+    set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    lassign [snap_to_rows [expr {$x - $width / 2}] [expr {$y - $row_height / 2}]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Move sinks onto a new net
+proc move_sinks {sinks net} {
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Clone each register gate at its leaves
+# A gate's registers are split into equal leaves, and each leaf gets a copy of the gate at its
+# centre on the same enable, test enable and clock. The first leaf keeps the gate itself.
+set clone_count 0
+foreach entry $register_gates {
+    lassign $entry gate output
+    set sinks [register_sinks $output]
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    $gate swapMaster $gate_master
+    set leaves [leaf_clusters $sinks $leaf_size $leaf_diameter]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable_net [[$gate findITerm ENA] getNet]
+    set test_net [[$gate findITerm SE] getNet]
+    place_leaf_driver $gate [lindex $leaves 0]
+    set index 0
+    foreach leaf [lrange $leaves 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+        set net [odb::dbNet_create $block "[$output getName]_leaf$index"]
+        $net setSigType CLOCK
+        [$clone findITerm CLK] connect $clock_net
+        [$clone findITerm ENA] connect $enable_net
+        [$clone findITerm SE] connect $test_net
+        [$clone findITerm GCLK] connect $net
+        move_sinks $leaf $net
+        place_leaf_driver $clone $leaf
+        incr clone_count
+    }
+    set sizes [lmap leaf $leaves {llength $leaf}]
+    puts [format "clock leaves: %s, %d registers in %d leaves of %d to %d, widest %.1f um" [$gate getName] \
+        [llength $sinks] [llength $leaves] [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
+        [expr {[tcl::mathfunc::max {*}[lmap leaf $leaves {sink_diameter $leaf}]] / double($dbu)}]]
+}
+
+# Put the free registers of each clock under leaf buffers
+set buffer_count 0
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL"} {
+            continue
+        }
+        set clock_net [$port getNet]
+        set sinks [register_sinks $clock_net]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set leaves [leaf_clusters $sinks $leaf_size $leaf_diameter]
+        set index 0
+        foreach leaf $leaves {
+            set buffer [odb::dbInst_create $block $leaf_master "clkbuf_free_[$clock_net getName]_$index"]
+            set net [odb::dbNet_create $block "clknet_free_[$clock_net getName]_$index"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $clock_net
+            [$buffer findITerm Y] connect $net
+            move_sinks $leaf $net
+            place_leaf_driver $buffer $leaf
+            incr index
+            incr buffer_count
+        }
+        set sizes [lmap leaf $leaves {llength $leaf}]
+        puts [format "clock leaves: %s, %d free registers in %d leaves of %d to %d, widest %.1f um" \
+            [$clock_net getName] [llength $sinks] [llength $leaves] [tcl::mathfunc::min {*}$sizes] \
+            [tcl::mathfunc::max {*}$sizes] [expr {[tcl::mathfunc::max {*}[lmap leaf $leaves {sink_diameter $leaf}]] / double($dbu)}]]
+    }
+}
+puts "clock leaves: [llength $register_gates] register gates with $clone_count clones, $buffer_count leaf buffers"
