@@ -1,9 +1,9 @@
 # Clock leaf balance
 
-# The trunk ends on leaf drivers: clones of the register gates and free leaf buffers. The SRAM
-# gates, which the build left out, are hung first, each so that its macro pin lands nearest the
-# registers that feed and capture it. Each early leaf is then slowed to the latest leaves by a
-# smaller driver, a delay buffer ahead of it, or both, chosen from measured arrivals.
+# The trunk ends on leaf drivers: clones of the register gates and free leaf buffers. The last
+# trunk level is sized to even out its arrivals, and the SRAM gates, which the build left out, are
+# hung, each so that its macro pin lands nearest the registers that feed and capture it. Early
+# leaves can then be slowed by a smaller driver, a delay buffer ahead of it, or both.
 
 set block [ord::get_db_block]
 set ::clock_dbu [$block getDbUnitsPerMicron]
@@ -192,60 +192,6 @@ estimate_parasitics -placement
 set root_net [[[$block findInst clkbuf_root_clk] findITerm Y] getNet]
 lassign [walk_tree $root_net] trunk_nets
 
-# Hang the SRAM gates
-# A gate below a register gate gets a clone of that gate of its own beside it, so that it can be
-# fed from the trunk like the gates on the free clock. Each is first fed from the root to measure
-# its delay to the macro pin.
-set hookups {}
-set sram_clones 0
-foreach entry $::sram_gates {
-    lassign $entry gate_name net_name macro_name pin_name
-    set gate [$block findInst $gate_name]
-    set macro [$block findInst $macro_name]
-    set targets [lmap register [macro_registers $macro] {set register "$register/CLK"}]
-    if {[llength $targets] == 0} {
-        utl::error FLW 421 "no register feeds or captures $macro_name"
-    }
-    set feed $gate
-    set parent [driver_inst [$block findNet $net_name]]
-    if {$parent ne "NULL" && [is_gate $parent]} {
-        set feed [odb::dbInst_create $block [$parent getMaster] "[$parent getName]_sram[incr sram_clones]"]
-        set net [odb::dbNet_create $block "${net_name}_sram$sram_clones"]
-        $net setSigType CLOCK
-        [$feed findITerm ENA] connect [[$parent findITerm ENA] getNet]
-        [$feed findITerm SE] connect [[$parent findITerm SE] getNet]
-        [$feed findITerm GCLK] connect $net
-        [$gate findITerm CLK] connect $net
-        set box [$gate getBBox]
-        lassign [snap_to_rows [$box xMin] [expr {[$box yMin] + [[$gate getMaster] getHeight]}]] x y
-        $feed setLocation $x $y
-        $feed setPlacementStatus PLACED
-    } elseif {$parent ne "NULL" || ![string equal $net_name [[[$block findBTerm clk] getNet] getName]]} {
-        utl::error FLW 422 "SRAM gate $gate_name hangs on $net_name, neither the clock pin nor a register gate"
-    }
-    [$feed findITerm CLK] connect $root_net
-    lappend hookups [list $feed $gate $macro $targets]
-}
-estimate_parasitics -placement
-foreach hookup $hookups {
-    lassign $hookup feed gate macro targets
-    set delay [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] \
-        - [get_property [get_pins "[$feed getName]/CLK"] arrival_max_rise]}]
-    set candidates [lmap net $trunk_nets {expr {[string match clknet_tap_* [$net getName]] ? [continue] : $net}}]
-    set tap [choose_tap $feed $candidates [expr {[mean_arrival $targets] - $delay}]]
-    if {$tap ne "NULL"} {
-        move_input $feed $tap
-    }
-}
-estimate_parasitics -placement
-foreach hookup $hookups {
-    lassign $hookup feed gate macro targets
-    puts [format "clock balance: %s through %s on %s, macro pin %+.1f ps from its %d registers" [$gate getName] \
-        [$feed getName] [[[$feed findITerm CLK] getNet] getName] \
-        [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}] \
-        [llength $targets]]
-}
-
 # Size the last trunk level to even out its arrivals
 # Each buffer of the level takes the size whose leaf driver inputs land nearest the level's median.
 set level_sizes $::env(CLOCK_TRUNK_SIZES)
@@ -290,6 +236,74 @@ estimate_parasitics -placement
 set spread [lmap entry $level_buffers {mean_arrival [lindex $entry 1]}]
 puts [format "clock balance: %d last trunk buffers aimed at %.1f ps, leaf inputs %.1f to %.1f ps" \
     [llength $level_buffers] $level_target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# Hang the SRAM gates
+# A gate below a register gate gets a clone of that gate of its own beside it, so that it can be
+# fed from the trunk like the gates on the free clock. Each is first fed from the root to measure
+# its delay to the macro pin.
+set hookups {}
+set sram_clones 0
+foreach entry $::sram_gates {
+    lassign $entry gate_name net_name macro_name pin_name
+    set gate [$block findInst $gate_name]
+    set macro [$block findInst $macro_name]
+    set targets [lmap register [macro_registers $macro] {set register "$register/CLK"}]
+    if {[llength $targets] == 0} {
+        utl::error FLW 421 "no register feeds or captures $macro_name"
+    }
+    set feed $gate
+    set parent [driver_inst [$block findNet $net_name]]
+    if {$parent ne "NULL" && [is_gate $parent]} {
+        set feed [odb::dbInst_create $block [$parent getMaster] "[$parent getName]_sram[incr sram_clones]"]
+        set net [odb::dbNet_create $block "${net_name}_sram$sram_clones"]
+        $net setSigType CLOCK
+        [$feed findITerm ENA] connect [[$parent findITerm ENA] getNet]
+        [$feed findITerm SE] connect [[$parent findITerm SE] getNet]
+        [$feed findITerm GCLK] connect $net
+        [$gate findITerm CLK] connect $net
+        set box [$gate getBBox]
+        lassign [snap_to_rows [$box xMin] [expr {[$box yMin] + [[$gate getMaster] getHeight]}]] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+    } elseif {$parent ne "NULL" || ![string equal $net_name [[[$block findBTerm clk] getNet] getName]]} {
+        utl::error FLW 422 "SRAM gate $gate_name hangs on $net_name, neither the clock pin nor a register gate"
+    }
+    [$feed findITerm CLK] connect $root_net
+    lappend hookups [list $feed $gate $macro $targets]
+}
+estimate_parasitics -placement
+set candidates [lmap net $trunk_nets {expr {[string match clknet_tap_* [$net getName]] ? [continue] : $net}}]
+foreach hookup $hookups {
+    lassign $hookup feed gate macro targets
+    set delay [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] \
+        - [get_property [get_pins "[$feed getName]/CLK"] arrival_max_rise]}]
+    set wanted([$feed getName]) [expr {[mean_arrival $targets] - $delay}]
+}
+
+# Tap each feed, then correct its wanted arrival by the offset measured at its macro pin
+# The tap's estimate leaves out the long wire from a far tap's buffer to the feed.
+for {set round 0} {$round < 3} {incr round} {
+    foreach hookup $hookups {
+        lassign $hookup feed gate macro targets
+        set tap [choose_tap $feed $candidates $wanted([$feed getName])]
+        if {$tap ne "NULL"} {
+            move_input $feed $tap
+        }
+    }
+    estimate_parasitics -placement
+    foreach hookup $hookups {
+        lassign $hookup feed gate macro targets
+        set offset [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}]
+        set wanted([$feed getName]) [expr {$wanted([$feed getName]) - $offset}]
+    }
+}
+foreach hookup $hookups {
+    lassign $hookup feed gate macro targets
+    puts [format "clock balance: %s through %s on %s, macro pin %+.1f ps from its %d registers" [$gate getName] \
+        [$feed getName] [[[$feed findITerm CLK] getNet] getName] \
+        [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}] \
+        [llength $targets]]
+}
 
 # Leaf drivers of the core clock, each with its input and its registers
 proc leaf_drivers {nets} {
