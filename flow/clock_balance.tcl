@@ -281,8 +281,9 @@ foreach hookup $hookups {
 }
 
 # Tap each feed, then correct its wanted arrival by the offset measured at its macro pin
-# The tap's estimate leaves out the long wire from a far tap's buffer to the feed.
-for {set round 0} {$round < 3} {incr round} {
+# The tap's estimate leaves out the long wire from a far tap's buffer to the feed. Each feed keeps
+# the tap whose offset was least over the rounds.
+for {set round 0} {$round < 4} {incr round} {
     foreach hookup $hookups {
         lassign $hookup feed gate macro targets
         set tap [choose_tap $feed $candidates $wanted([$feed getName])]
@@ -293,10 +294,22 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     foreach hookup $hookups {
         lassign $hookup feed gate macro targets
+        set name [$feed getName]
         set offset [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}]
-        set wanted([$feed getName]) [expr {$wanted([$feed getName]) - $offset}]
+        if {![info exists best($name)] || abs($offset) < [lindex $best($name) 0]} {
+            set best($name) [list [expr {abs($offset)}] $wanted($name)]
+        }
+        set wanted($name) [expr {$wanted($name) - $offset / 2.0}]
     }
 }
+foreach hookup $hookups {
+    lassign $hookup feed gate macro targets
+    set tap [choose_tap $feed $candidates [lindex $best([$feed getName]) 1]]
+    if {$tap ne "NULL"} {
+        move_input $feed $tap
+    }
+}
+estimate_parasitics -placement
 foreach hookup $hookups {
     lassign $hookup feed gate macro targets
     puts [format "clock balance: %s through %s on %s, macro pin %+.1f ps from its %d registers" [$gate getName] \
