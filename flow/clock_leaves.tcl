@@ -55,6 +55,51 @@ proc leaf_clusters {sinks size diameter} {
         [leaf_clusters [lrange $sorted $cut end] $size $diameter]]
 }
 
+# Merge small leaves into a neighbour
+# A register far from its group leaves a leaf of a few registers behind, and a small leaf's driver
+# is faster than a full one's. A leaf of under a third of the size joins the nearest leaf of its
+# group that stays within the size and diameter limits.
+proc sink_centre {sinks} {
+    set count [llength $sinks]
+    return [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]]
+}
+
+proc merge_leaves {leaves size diameter} {
+    set index 0
+    while {$index < [llength $leaves]} {
+        set leaf [lindex $leaves $index]
+        if {[llength $leaf] >= $size / 3} {
+            incr index
+            continue
+        }
+        lassign [sink_centre $leaf] x y
+        set best -1
+        set best_distance 0
+        set other 0
+        foreach candidate $leaves {
+            if {$other != $index && [llength $candidate] + [llength $leaf] <= $size
+                && [sink_diameter [concat $candidate $leaf]] <= $diameter} {
+                lassign [sink_centre $candidate] other_x other_y
+                set distance [expr {hypot($other_x - $x, $other_y - $y)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            incr other
+        }
+        if {$best < 0} {
+            incr index
+            continue
+        }
+        lset leaves $best [concat [lindex $leaves $best] $leaf]
+        set leaves [lreplace $leaves $index $index]
+        set index 0
+    }
+    return $leaves
+}
+
 # Macro outlines with a gap, to keep leaf drivers out of them
 set leaf_gap [expr {round(0.54 * $dbu)}]
 set ::leaf_macros {}
@@ -104,7 +149,7 @@ foreach entry $register_gates {
         continue
     }
     $gate swapMaster $gate_master
-    set leaves [leaf_clusters $sinks $leaf_size $leaf_diameter]
+    set leaves [merge_leaves [leaf_clusters $sinks $leaf_size $leaf_diameter] $leaf_size $leaf_diameter]
     set clock_net [[$gate findITerm CLK] getNet]
     set enable_net [[$gate findITerm ENA] getNet]
     set test_net [[$gate findITerm SE] getNet]
@@ -138,12 +183,21 @@ foreach clock [all_clocks] {
             continue
         }
         set clock_net [$port getNet]
-        set sinks [register_sinks $clock_net]
+        set sinks {}
+        set spares {}
+        foreach sink [register_sinks $clock_net] {
+            if {[string match spare_* [lindex $sink 3]]} {
+                lappend spares $sink
+            } else {
+                lappend sinks $sink
+            }
+        }
         if {[llength $sinks] == 0} {
             continue
         }
-        set leaves [leaf_clusters $sinks $leaf_size $leaf_diameter]
+        set leaves [merge_leaves [leaf_clusters $sinks $leaf_size $leaf_diameter] $leaf_size $leaf_diameter]
         set index 0
+        set drivers {}
         foreach leaf $leaves {
             set buffer [odb::dbInst_create $block $leaf_master "clkbuf_free_[$clock_net getName]_$index"]
             set net [odb::dbNet_create $block "clknet_free_[$clock_net getName]_$index"]
@@ -152,12 +206,36 @@ foreach clock [all_clocks] {
             [$buffer findITerm Y] connect $net
             move_sinks $leaf $net
             place_leaf_driver $buffer $leaf
+            lappend drivers [list $buffer $net [llength $leaf]]
             incr index
             incr buffer_count
         }
+
+        # Hang each spare flop on the nearest free leaf with room
+        # Spare flops sit at the cover's points, often at the core's edge, and would otherwise make
+        # small leaves of their own.
+        foreach sink $spares {
+            set best ""
+            set best_distance 0
+            foreach driver $drivers {
+                lassign $driver buffer net count
+                set box [$buffer getBBox]
+                set distance [expr {abs([$box xMin] - [lindex $sink 1]) + abs([$box yMin] - [lindex $sink 2])}]
+                if {$count < $leaf_size && ($best eq "" || $distance < $best_distance)} {
+                    set best $driver
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 432 "no free leaf of [$clock_net getName] has room for [lindex $sink 3]"
+            }
+            move_sinks [list $sink] [lindex $best 1]
+            set position [lsearch -exact $drivers $best]
+            lset drivers $position 2 [expr {[lindex $best 2] + 1}]
+        }
         set sizes [lmap leaf $leaves {llength $leaf}]
-        puts [format "clock leaves: %s, %d free registers in %d leaves of %d to %d, widest %.1f um" \
-            [$clock_net getName] [llength $sinks] [llength $leaves] [tcl::mathfunc::min {*}$sizes] \
+        puts [format "clock leaves: %s, %d free registers and %d spare flops in %d leaves of %d to %d, widest %.1f um" \
+            [$clock_net getName] [llength $sinks] [llength $spares] [llength $leaves] [tcl::mathfunc::min {*}$sizes] \
             [tcl::mathfunc::max {*}$sizes] [expr {[tcl::mathfunc::max {*}[lmap leaf $leaves {sink_diameter $leaf}]] / double($dbu)}]]
     }
 }
