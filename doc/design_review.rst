@@ -173,3 +173,46 @@ every reader captures ``rd_out`` only after an access, the gate enable's
 setup and hold, the register-gate rule through each reset, ENABLE, ``sync``
 and block boundary, scan with every gate open, and the leaf fanout
 arithmetic against the buffer's table.
+
+Release 1.2 base re-spin
+------------------------
+
+The base re-spin of release 1.2 (spare cells and the third approach to the
+clock tree targets) was reviewed in the same way, by one reviewer with no
+part in it, given only the requirements and the plan. Its cases are
+numbered S1 to S5 within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Moving the gates to the leaves removes the gate depth but not the builder's own spread among its leaves, 47 ps for the free registers alone in run 13. An ``ICGx5`` clone at a full leaf (49.0 ps at SS) lands 8 ps after a ``BUFx12`` free leaf (40.9 ps), and a leftover clone leaf of 8 registers 16 ps before, so skew stays near 47 ps against 30 ps.
+     - medium
+     - Equal leaves within a group, clone and free-leaf drivers matched at the leaf load, and a measured step after the build that slows early leaf drivers. The trial matched ``ICGx8DC`` clones and ``BUFx12f`` free leaves within 1 ps at a full leaf (38 and 37 ps at SS).
+     - ``make clock-report`` at SS on the clock tree and global-route databases of run 19, per leaf driver kind. The target was missed (see the run 19 record), so release 1.2 keeps the 1.1 tree.
+   * - S2
+     - The insertion estimate of 170 to 200 ps left out the 60 ps from the pin to the first tap and took the clone's leaf stage at 40 ps, not 49. Counted in full it is 200 to 270 ps, about 225 ps, so 220 ps is missed or met with no margin.
+     - medium
+     - The plan counts the tap and asks for a trunk of at most three levels below it, with stronger buffers or higher fanout on its upper levels. The trial used two levels, ``BUFx24`` and ``BUFx16f``, below a ``BUFx24`` at the pin.
+     - ``make clock-report`` insertion at SS with the tree's levels, run 19. The target was missed.
+   * - S3
+     - Fewer, larger leaves for a late enable break the clock slew limit: an ``ICGx5`` clone at 60 registers (38 fF) gives 62.4 ps at TT against the sign-off's 60 ps. ``ICGx8DC`` meets the slew but needs 85 to 100 ps of enable setup.
+     - low
+     - Leaves stay at 30 registers or fewer. The enable table in the plan gives each group's gating-check slack at SS.
+     - Clock pin slew at TT and the enable table, run 19 (``make clock-report``).
+   * - S4
+     - A regular grid of 26 clusters that drops points on macros cannot keep every register within 25 um: a channel register beside buffer B's pins is 33 um from the nearest cluster.
+     - low
+     - Clusters are placed as a greedy cover on free rows, never dropped, plus one cluster beside each of four busy units: 29 clusters and 638 cells.
+     - ``make spare-report`` on the placed and final databases, with the largest register-to-cluster distance (``make check`` and ``make signoff``), and its faulty copies in ``make check-selftest``.
+   * - S5
+     - The placed-database scan check fails on any flop outside a chain but the four synchronizer flops, so 58 unchained spare flops would fail CI on every landing.
+     - low
+     - Spare flops are the second exception to full scan, accepted only as ``spare_*`` flops with D, SI and SE on a TIELO.
+     - ``chain_membership`` in ``make check-floorplan``, seen failing on a spare flop with D on a logic net in ``make check-selftest``; scan shift through all chains on the final netlist (``make signoff``).

@@ -98,6 +98,12 @@ foreach cluster $clusters {
 foreach name $misnamed {
     lappend mix_faults "$name is named outside spare_<cluster>_<kind><n>"
 }
+# Require the clusters beside the four busy units
+foreach unit {regs ring xform output} {
+    if {$unit ni $clusters} {
+        lappend mix_faults "cluster $unit, beside a busy unit, is missing"
+    }
+}
 report_item clusters [expr {[llength $clusters] > 0 && [llength $mix_faults] == 0}] \
     "[llength $clusters] clusters of 22 cells, [llength $spares] spares, [llength $mix_faults] faults in the mix"
 foreach line [lrange $mix_faults 0 19] {
@@ -231,8 +237,17 @@ foreach inst $spares {
         lappend touch_faults "[$inst getName] has dont_touch [expr {[$inst isDoNotTouch] ? {set} : {clear}}]"
     }
 }
+foreach cluster $clusters {
+    set tie [lsearch -inline -index 0 $members($cluster) tie]
+    if {$tie ne ""} {
+        set tie_net [[[lindex $tie 2] findITerm L] getNet]
+        if {$tie_net ne "NULL" && ![$tie_net isDoNotTouch]} {
+            lappend touch_faults "[$tie_net getName] has dont_touch clear"
+        }
+    }
+}
 report_item dont_touch [expr {[llength $spares] > 0 && [llength $touch_faults] == 0}] \
-    "[llength $touch_faults] spares with dont_touch set on a flop or clear on a gate"
+    "[llength $touch_faults] spares or tie nets with dont_touch set on a flop or clear on a gate or tie net"
 foreach line [lrange $touch_faults 0 19] {
     puts "  $line"
 }
@@ -268,44 +283,64 @@ proc clock_port {iterm} {
 }
 
 # Check the spare flops' clocks
-# The cluster nearest the ring node takes ring_clk, every other clk.
-set ring_cluster ""
-if {[llength $ring_cells]} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $ring_cells {
-        lassign [centre $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set ring_x [expr {$sum_x / [llength $ring_cells]}]
-    set ring_y [expr {$sum_y / [llength $ring_cells]}]
-    set nearest 1e18
-    foreach cluster $clusters {
-        lassign $cluster_centre($cluster) x y
-        set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set ring_cluster $cluster
-        }
-    }
+# Exactly one cluster, within reach of the ring node, takes ring_clk and every other clk. Each spare
+# flop sits on an ungated net that also clocks a register of the design: the clock port's net
+# before the tree is built, a free leaf after it.
+set ring_x 0.0
+set ring_y 0.0
+foreach inst $ring_cells {
+    lassign [centre $inst] x y
+    set ring_x [expr {$ring_x + $x / [llength $ring_cells]}]
+    set ring_y [expr {$ring_y + $y / [llength $ring_cells]}]
 }
 set clock_faults {}
+set ring_clusters {}
 array set clocked {clk 0 ring_clk 0}
 foreach cluster $clusters {
-    set expected [expr {$cluster eq $ring_cluster ? "ring_clk" : "clk"}]
+    set ports {}
     foreach entry [lsearch -all -inline -index 0 $members($cluster) flop] {
         set inst [lindex $entry 2]
-        set port [clock_port [$inst findITerm CLK]]
-        if {$port ne $expected} {
-            lappend clock_faults "[$inst getName] is clocked from '$port', expected $expected"
-        } else {
-            incr clocked($port)
+        set pin [$inst findITerm CLK]
+        set port [clock_port $pin]
+        lappend ports $port
+        if {$port ni {clk ring_clk}} {
+            lappend clock_faults "[$inst getName] is clocked from '$port'"
+            continue
+        }
+        incr clocked($port)
+        set net [$pin getNet]
+        set shared 0
+        set gated 0
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match ICG* [[$other getMaster] getName]]} {
+                set gated 1
+            }
+            if {[$iterm isInputSignal] && ![string match spare_* [$other getName]] && [[$other getMaster] isSequential]
+                && ![string match ICG* [[$other getMaster] getName]]} {
+                set shared 1
+            }
+        }
+        if {$gated || !$shared} {
+            lappend clock_faults "[$inst getName] is on [$net getName], [expr {$gated ? {a gated net} : {a net with no register of the design}}]"
+        }
+    }
+    if {"ring_clk" in $ports} {
+        lappend ring_clusters $cluster
+        if {[lsort -unique $ports] ne "ring_clk"} {
+            lappend clock_faults "cluster $cluster has flops on [join [lsort -unique $ports] { and }]"
+        }
+        lassign $cluster_centre($cluster) x y
+        if {[llength $ring_cells] == 0 || hypot($x - $ring_x, $y - $ring_y) > $register_reach * $dbu} {
+            lappend clock_faults "cluster $cluster takes ring_clk but lies farther than $register_reach um from the ring node"
         }
     }
 }
-report_item clocks [expr {$ring_cluster ne "" && [llength $clock_faults] == 0}] \
-    "spare flops on clk $clocked(clk), on ring_clk $clocked(ring_clk) (cluster [expr {$ring_cluster eq {} ? {none} : $ring_cluster}], nearest the ring node), [llength $clock_faults] on another clock"
+if {[llength $ring_clusters] != 1} {
+    lappend clock_faults "[llength $ring_clusters] clusters take ring_clk, expected one"
+}
+report_item clocks [expr {[llength $clusters] > 0 && [llength $clock_faults] == 0}] \
+    "spare flops on clk $clocked(clk), on ring_clk $clocked(ring_clk) (cluster [join $ring_clusters {, }]), [llength $clock_faults] faults"
 foreach line [lrange $clock_faults 0 19] {
     puts "  $line"
 }

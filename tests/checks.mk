@@ -175,6 +175,6 @@ check-selftest:
 	$(call expect_failure,broken_chains,$(call floorplan_check,$(CHECK_PLACED),$(SELFTEST_DIR)/broken_chains.txt),chain_limits chain_membership)
 	$(call expect_failure,high_layer,$(call floorplan_check,$(SELFTEST_DIR)/high_layer.odb,,tests/cases/config_wrong_layer.mk),routing_layers top_layer)
 	$(call expect_failure,slvt_heavy,STAGE_ODB=$(SELFTEST_DIR)/slvt_heavy.odb $(OPENROAD) scripts/slvt_share.tcl,limit)
-	$(call expect_failure,spare_faults,STAGE_ODB=$(SELFTEST_DIR)/spare_faults.odb $(OPENROAD) scripts/spare_report.tcl,clusters tied)
+	$(call expect_failure,spare_faults,STAGE_ODB=$(SELFTEST_DIR)/spare_faults.odb $(OPENROAD) scripts/spare_report.tcl,clusters tied clocks)
 	$(call expect_failure,spare_flop_logic,$(call floorplan_check,$(SELFTEST_DIR)/spare_flop_logic.odb),chain_membership)
 	@echo "check-selftest: PASS, every fault was caught"

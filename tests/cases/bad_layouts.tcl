@@ -189,7 +189,8 @@ proc retie {iterm net} {
 }
 
 # Spare faults
-# Remove one spare NAND and put an input of one spare NOR on a register's output.
+# Remove one spare NAND, put an input of one spare NOR on a register's output and clock one spare
+# flop from a clock gate.
 set db [open_copy]
 set block [[$db getChip] getBlock]
 set removed [find_named $block spare_*_nand0]
@@ -198,6 +199,16 @@ $removed setDoNotTouch 0
 [[$removed findITerm A] getNet] setDoNotTouch 0
 odb::dbInst_destroy $removed
 retie [[find_named $block spare_*_nor0] findITerm A] [logic_net $block]
+set flop [find_named $block spare_*_flop1]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        break
+    }
+}
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $gated
+puts "bad_layouts: [$flop getName]/CLK moved onto the gated clock [$gated getName]"
 save_copy $db spare_faults
 
 # Spare flop on logic
