@@ -277,7 +277,7 @@ foreach hookup $hookups {
     lassign $hookup feed gate macro targets
     set delay [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] \
         - [get_property [get_pins "[$feed getName]/CLK"] arrival_max_rise]}]
-    set wanted([$feed getName]) [expr {[mean_arrival $targets] - $delay}]
+    set tap_wanted([$feed getName]) [expr {[mean_arrival $targets] - $delay}]
 }
 
 # Tap each feed, then correct its wanted arrival by the offset measured at its macro pin
@@ -286,7 +286,7 @@ foreach hookup $hookups {
 for {set round 0} {$round < 4} {incr round} {
     foreach hookup $hookups {
         lassign $hookup feed gate macro targets
-        set tap [choose_tap $feed $candidates $wanted([$feed getName])]
+        set tap [choose_tap $feed $candidates $tap_wanted([$feed getName])]
         if {$tap ne "NULL"} {
             move_input $feed $tap
         }
@@ -296,15 +296,15 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $hookup feed gate macro targets
         set name [$feed getName]
         set offset [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}]
-        if {![info exists best($name)] || abs($offset) < [lindex $best($name) 0]} {
-            set best($name) [list [expr {abs($offset)}] $wanted($name)]
+        if {![info exists tap_best($name)] || abs($offset) < [lindex $tap_best($name) 0]} {
+            set tap_best($name) [list [expr {abs($offset)}] $tap_wanted($name)]
         }
-        set wanted($name) [expr {$wanted($name) - $offset / 2.0}]
+        set tap_wanted($name) [expr {$tap_wanted($name) - $offset / 2.0}]
     }
 }
 foreach hookup $hookups {
     lassign $hookup feed gate macro targets
-    set tap [choose_tap $feed $candidates [lindex $best([$feed getName]) 1]]
+    set tap [choose_tap $feed $candidates [lindex $tap_best([$feed getName]) 1]]
     if {$tap ne "NULL"} {
         move_input $feed $tap
     }
