@@ -281,9 +281,8 @@ foreach hookup $hookups {
 }
 
 # Tap each feed, then correct its wanted arrival by the offset measured at its macro pin
-# The tap's estimate leaves out the long wire from a far tap's buffer to the feed. Each feed keeps
-# the tap whose offset was least over the rounds.
-for {set round 0} {$round < 4} {incr round} {
+# The tap's estimate leaves out the long wire from a far tap's buffer to the feed.
+for {set round 0} {$round < 3} {incr round} {
     foreach hookup $hookups {
         lassign $hookup feed gate macro targets
         set tap [choose_tap $feed $candidates $tap_wanted([$feed getName])]
@@ -294,22 +293,10 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     foreach hookup $hookups {
         lassign $hookup feed gate macro targets
-        set name [$feed getName]
         set offset [expr {[get_property [get_pins "[$macro getName]/clk"] arrival_max_rise] - [mean_arrival $targets]}]
-        if {![info exists tap_best($name)] || abs($offset) < [lindex $tap_best($name) 0]} {
-            set tap_best($name) [list [expr {abs($offset)}] $tap_wanted($name)]
-        }
-        set tap_wanted($name) [expr {$tap_wanted($name) - $offset / 2.0}]
+        set tap_wanted([$feed getName]) [expr {$tap_wanted([$feed getName]) - $offset}]
     }
 }
-foreach hookup $hookups {
-    lassign $hookup feed gate macro targets
-    set tap [choose_tap $feed $candidates [lindex $tap_best([$feed getName]) 1]]
-    if {$tap ne "NULL"} {
-        move_input $feed $tap
-    }
-}
-estimate_parasitics -placement
 foreach hookup $hookups {
     lassign $hookup feed gate macro targets
     puts [format "clock balance: %s through %s on %s, macro pin %+.1f ps from its %d registers" [$gate getName] \
