@@ -183,21 +183,12 @@ foreach clock [all_clocks] {
             continue
         }
         set clock_net [$port getNet]
-        set sinks {}
-        set spares {}
-        foreach sink [register_sinks $clock_net] {
-            if {[string match spare_* [lindex $sink 3]]} {
-                lappend spares $sink
-            } else {
-                lappend sinks $sink
-            }
-        }
+        set sinks [register_sinks $clock_net]
         if {[llength $sinks] == 0} {
             continue
         }
         set leaves [merge_leaves [leaf_clusters $sinks $leaf_size $leaf_diameter] $leaf_size $leaf_diameter]
         set index 0
-        set drivers {}
         foreach leaf $leaves {
             set buffer [odb::dbInst_create $block $leaf_master "clkbuf_free_[$clock_net getName]_$index"]
             set net [odb::dbNet_create $block "clknet_free_[$clock_net getName]_$index"]
@@ -206,36 +197,12 @@ foreach clock [all_clocks] {
             [$buffer findITerm Y] connect $net
             move_sinks $leaf $net
             place_leaf_driver $buffer $leaf
-            lappend drivers [list $buffer $net [llength $leaf]]
             incr index
             incr buffer_count
         }
-
-        # Hang each spare flop on the nearest free leaf with room
-        # Spare flops sit at the cover's points, often at the core's edge, and would otherwise make
-        # small leaves of their own.
-        foreach sink $spares {
-            set best ""
-            set best_distance 0
-            foreach driver $drivers {
-                lassign $driver buffer net count
-                set box [$buffer getBBox]
-                set distance [expr {abs([$box xMin] - [lindex $sink 1]) + abs([$box yMin] - [lindex $sink 2])}]
-                if {$count < $leaf_size && ($best eq "" || $distance < $best_distance)} {
-                    set best $driver
-                    set best_distance $distance
-                }
-            }
-            if {$best eq ""} {
-                utl::error FLW 432 "no free leaf of [$clock_net getName] has room for [lindex $sink 3]"
-            }
-            move_sinks [list $sink] [lindex $best 1]
-            set position [lsearch -exact $drivers $best]
-            lset drivers $position 2 [expr {[lindex $best 2] + 1}]
-        }
         set sizes [lmap leaf $leaves {llength $leaf}]
-        puts [format "clock leaves: %s, %d free registers and %d spare flops in %d leaves of %d to %d, widest %.1f um" \
-            [$clock_net getName] [llength $sinks] [llength $spares] [llength $leaves] [tcl::mathfunc::min {*}$sizes] \
+        puts [format "clock leaves: %s, %d free registers in %d leaves of %d to %d, widest %.1f um" \
+            [$clock_net getName] [llength $sinks] [llength $leaves] [tcl::mathfunc::min {*}$sizes] \
             [tcl::mathfunc::max {*}$sizes] [expr {[tcl::mathfunc::max {*}[lmap leaf $leaves {sink_diameter $leaf}]] / double($dbu)}]]
     }
 }

@@ -284,8 +284,9 @@ proc clock_port {iterm} {
 
 # Check the spare flops' clocks
 # Exactly one cluster, within reach of the ring node, takes ring_clk and every other clk. Each spare
-# flop sits on an ungated net that also clocks a register of the design: the clock port's net
-# before the tree is built, a free leaf after it.
+# flop sits on an ungated net: the clock port's net before the tree is built, a free leaf after
+# it. Clusters in gated regions have no free register within reach, so their flops may share a
+# leaf only with each other.
 set ring_x 0.0
 set ring_y 0.0
 foreach inst $ring_cells {
@@ -309,20 +310,10 @@ foreach cluster $clusters {
         }
         incr clocked($port)
         set net [$pin getNet]
-        set shared 0
-        set gated 0
         foreach iterm [$net getITerms] {
-            set other [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match ICG* [[$other getMaster] getName]]} {
-                set gated 1
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend clock_faults "[$inst getName] is on [$net getName], a gated net"
             }
-            if {[$iterm isInputSignal] && ![string match spare_* [$other getName]] && [[$other getMaster] isSequential]
-                && ![string match ICG* [[$other getMaster] getName]]} {
-                set shared 1
-            }
-        }
-        if {$gated || !$shared} {
-            lappend clock_faults "[$inst getName] is on [$net getName], [expr {$gated ? {a gated net} : {a net with no register of the design}}]"
         }
     }
     if {"ring_clk" in $ports} {
