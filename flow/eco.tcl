@@ -196,12 +196,80 @@ set route_arguments [list -output_drc $drc_report -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_arguments
+# Route, and route again after the router stops on a pin with no access point (DRT-1231)
+# The router can stop on a pin of a cell that the repair did not touch. The nets on the cells
+# named in the log lose their wires too, or else every net on a cell within 3 um of a changed
+# cell, and the route runs again.
+proc changed_neighbours {block masters} {
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach changed $boxes {
+            if {[$box xMax] + $reach >= [$changed xMin] && [$box xMin] - $reach <= [$changed xMax]
+                && [$box yMax] + $reach >= [$changed yMin] && [$box yMin] - $reach <= [$changed yMax]} {
+                lappend found [$inst getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc route_changed {block masters arguments} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route {*}$arguments} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set names {}
+        if {[file readable $log]} {
+            set handle [open $log]
+            foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $handle]] {
+                lappend names $name
+            }
+            close $handle
+        }
+        if {[llength $names] == 0 || $attempt > 1} {
+            set names [concat $names [changed_neighbours $block $masters]]
+        }
+        set cleared 0
+        foreach name [lsort -unique $names] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        puts "eco: route stopped on a pin with no access point, $cleared more nets cleared on [llength [lsort -unique $names]] cells, attempt [expr {$attempt + 1}]"
+        if {$cleared == 0} {
+            error "eco: no net left to clear after DRT-1231"
+        }
+    }
+    detailed_route {*}$arguments
+}
+route_changed $block $masters $route_arguments
 
 # Mend antennas on the rerouted nets
 if {[check_antennas]} {
     repair_antennas
-    detailed_route {*}$route_arguments
+    route_changed $block $masters $route_arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
 
