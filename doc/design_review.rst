@@ -195,12 +195,12 @@ numbered S1 to S5 within this section.
      - Moving the gates to the leaves removes the gate depth but not the builder's own spread among its leaves, 47 ps for the free registers alone in run 13. An ``ICGx5`` clone at a full leaf (49.0 ps at SS) lands 8 ps after a ``BUFx12`` free leaf (40.9 ps), and a leftover clone leaf of 8 registers 16 ps before, so skew stays near 47 ps against 30 ps.
      - medium
      - Equal leaves within a group, clone and free-leaf drivers matched at the leaf load, and a measured step after the build that slows early leaf drivers. The trial matched ``ICGx8DC`` clones and ``BUFx12f`` free leaves within 1 ps at a full leaf (38 and 37 ps at SS).
-     - ``make clock-report`` at SS on the clock tree and global-route databases of run 19, per leaf driver kind. The target was missed (see the run 19 record), so release 1.2 keeps the 1.1 tree.
+     - ``make clock-report`` at SS on the clock tree and global-route databases of run 19, per leaf driver kind, and on the final database of run 20. The skew target is missed (77.6 ps in run 19, trial 6): the trunk, not the leaf drivers, spreads the leaves.
    * - S2
      - The insertion estimate of 170 to 200 ps left out the 60 ps from the pin to the first tap and took the clone's leaf stage at 40 ps, not 49. Counted in full it is 200 to 270 ps, about 225 ps, so 220 ps is missed or met with no margin.
      - medium
      - The plan counts the tap and asks for a trunk of at most three levels below it, with stronger buffers or higher fanout on its upper levels. The trial used two levels, ``BUFx24`` and ``BUFx16f``, below a ``BUFx24`` at the pin.
-     - ``make clock-report`` insertion at SS with the tree's levels, run 19. The target was missed.
+     - ``make clock-report`` insertion at SS with the tree's levels, run 19 (226.5 ps at clock tree synthesis in trial 6) and the final database of run 20.
    * - S3
      - Fewer, larger leaves for a late enable break the clock slew limit: an ``ICGx5`` clone at 60 registers (38 fF) gives 62.4 ps at TT against the sign-off's 60 ps. ``ICGx8DC`` meets the slew but needs 85 to 100 ps of enable setup.
      - low
@@ -209,10 +209,74 @@ numbered S1 to S5 within this section.
    * - S4
      - A regular grid of 26 clusters that drops points on macros cannot keep every register within 25 um: a channel register beside buffer B's pins is 33 um from the nearest cluster.
      - low
-     - Clusters are placed as a greedy cover on free rows, never dropped, plus one cluster beside each of four busy units: 29 clusters and 638 cells.
+     - Clusters are placed as a greedy cover on free rows, never dropped, plus one cluster beside each of four busy units: 29 clusters and 638 cells, the farthest register 24.19 um from a cluster.
      - ``make spare-report`` on the placed and final databases, with the largest register-to-cluster distance (``make check`` and ``make signoff``), and its faulty copies in ``make check-selftest``.
    * - S5
      - The placed-database scan check fails on any flop outside a chain but the four synchronizer flops, so 58 unchained spare flops would fail CI on every landing.
      - low
      - Spare flops are the second exception to full scan, accepted only as ``spare_*`` flops with D, SI and SE on a TIELO.
      - ``chain_membership`` in ``make check-floorplan``, seen failing on a spare flop with D on a logic net in ``make check-selftest``; scan shift through all chains on the final netlist (``make signoff``).
+
+The change itself was then reviewed in the same way by a second reviewer
+with no part in it, given the requirements, the plan and the change. Its
+cases are numbered C1 to C10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The spare flops made the 1.1 tree worse: on run 18's placement the free branch grew by 56 far-flung sinks and the tree read 285.0 ps and 72.3 ps against run 16's 268.2 ps and 62.2 ps at clock tree synthesis.
+     - high
+     - Release 1.2 builds the leaf tree, in which the spare flops are clustered with the free registers.
+     - Run 18 (1.1 tree with spares) and run 19 (leaf tree on the same placement), ``make clock-report``.
+   * - C2
+     - Leaves are cut by count, so one far register splits its neighbours into leaves of 16, 8, 4, 2 and 1, and a small leaf's driver runs up to 13 ps early.
+     - medium
+     - A leaf of under ten registers joins the nearest leaf of its group that keeps the limits. Leaves of scattered registers stay small. Open in part.
+     - ``clock leaves`` lines of the clock tree log; ``make clock-report`` per leaf driver kind (run 19, trial 6).
+   * - C3
+     - The two-level trunk alone spreads its leaf driver inputs by 48 ps, because groups are equal by count while an ``ICGx8DC`` pin is 5.75 fF and a ``BUFx12f`` 2.26 fF, so 30 ps of skew can't be reached.
+     - medium
+     - The last trunk level is sized to even out its arrivals (37 ps left in trial 6). Grouping by load, a third level and delay cells on early trunk nets are not done. Open.
+     - ``clock balance`` line of the clock tree log; ``make clock-report`` skew.
+   * - C4
+     - The clone enables reach the repair after the tree unbuffered, and two groups keep under 3 ps of enable setup at SS.
+     - medium
+     - The flow's repair after the tree buffers them. The plan's enable table lists each group. Open as a margin.
+     - Enable table (``make clock-report``, run 19); sign-off setup at SS on every gate's enable.
+   * - C5
+     - SRAM clock pins landed 49 ps early to 73 ps late against their registers, and hold at an SRAM input missed by 22 ps. The parent-gate clones of SRAM gates are not in the enable table.
+     - medium
+     - Each SRAM gate is tapped again by its measured offset for three rounds. The parent clones stay out of the table. Open in part.
+     - ``make clock-report`` SRAM lines with input hold at FF (run 19, trial 6: at least +10.0 ps); sign-off hold.
+   * - C6
+     - The plan still described the 1.1 tree while the flow built the leaf tree, and a switched-off step stayed in the flow.
+     - medium
+     - The plan gains the Release 1.2 tree section. The leaf rounds step stays, off, with the trial that showed why.
+     - This review; run 19, trial 2.
+   * - C7
+     - The spare report passed a database with a busy-unit cluster deleted, a spare flop on a gated clock and a tie net without dont_touch.
+     - low
+     - The report requires the four busy-unit clusters, an ungated clock for every spare flop and dont_touch on every tie net.
+     - ``make check-selftest`` (a spare flop clocked from a gate must fail ``clocks``).
+   * - C8
+     - After a metal-only change, one open row for the used spares would waive the report's items for every unused spare.
+     - low
+     - Not done. A change must judge its used spares apart from the unused ones. Open.
+     - None yet.
+   * - C9
+     - The read-back of the views' spare list is never seen failing in a test.
+     - low
+     - Not done in a test. Open.
+     - None yet.
+   * - C10
+     - The report chose the ring clock's cluster again from legalized places, so a 2 um shift could flip it and fail a good database.
+     - low
+     - The report takes the one cluster whose flops are on ``ring_clk`` and requires it within 25 um of the ring node.
+     - ``make spare-report`` on runs 19 and 20.

@@ -341,6 +341,86 @@ three-level subtree take about 260 ps even from the root, and the free
 branch spreads by 47 ps of its own. Hold at FF (+5.2 ps, the SRAM inputs
 included) covers the skew that remains.
 
+Release 1.2 tree
+~~~~~~~~~~~~~~~~
+
+In 1.1 each gate drives a subtree of three ``BUFx12`` levels, so a gated
+register lands a tap, a gate and that subtree after the pin. Release 1.2
+moves every gate to the leaves. ``flow/clock_leaves.tcl`` splits each gated
+group's registers into leaves of at most 30 within 25 um, cut across the
+longer side of their box so that the leaves of a group stay equal, and
+joins a leaf of under ten registers to the nearest leaf of its group that
+keeps both limits. Each leaf gets a clone of the group's gate at its
+centre, on the gate's enable, ``scan_en`` and clock. The free registers of
+each clock, the spare flops among them, are split the same way under a
+``BUFx12f`` each. Thirteen of the 29 spare clusters lie in gated regions,
+up to 82 um from the nearest free register, so their two flops can make a
+leaf of their own rather than stretch a free leaf past the slew limit. The
+RTL keeps one gate per group and its two assertions, and the clones are the
+flow's.
+
+Clone and free-leaf drivers must match at the leaf load. At a full leaf
+(19 fF), the kit's tables put an ``ICGx8DC`` clone and a ``BUFx12f`` within
+1.4 ps of each other at SS, TT and FF, where an ``ICGx5`` lands 8 ps after
+a ``BUFx12`` (review case S1). The ``ICGx8DC`` needs 85 to 100 ps of enable
+setup against 52 to 60 ps for the ``ICGx5``, and its clock pin is 5.75 fF
+against 2.13 fF, which the trunk pays for.
+
+``flow/clock_trunk.tcl`` puts a ``BUFx24`` at the clock pin and builds a
+trunk of two levels over the leaf drivers of ``clk``: ``BUFx16f`` buffers
+at the centres of groups of 16 leaf drivers, and ``BUFx24`` buffers over
+groups of five of those. That is two levels below the tap, one fewer than
+the three that the insertion estimate allows. The tree builder builds only
+the ring clock's four leaves. After the build, ``flow/clock_balance.tcl``
+sizes each buffer of the last trunk level (``BUFx24`` down to ``BUFx10``)
+so that its leaf drivers' inputs land nearest the level's median, hangs each
+SRAM gate from the trunk, and can step early leaves slower by a smaller
+driver or delay buffers. That last step did not settle in trial (run 19,
+trial 2) and is off.
+
+An SRAM gate below a register gate gets a clone of that gate of its own
+beside it, so that it can be fed from the trunk like the gates on the free
+clock. A far tap feeds its gate through a buffer of its own, whose long
+wire the tap's estimate leaves out, so each gate is tapped again for three
+rounds, its wanted arrival corrected each time by the offset measured at
+its macro pin.
+
+The enable of every group must settle before the clock edge at each clone's
+latch. The table gives the groups of the leaf tree of run 19, trial 6, from
+``make clock-report`` on its clock tree database after the flow's repair.
+Leaves never grow past 30 registers to spare clones. The farrow word and
+register control groups leave under 3 ps at this stage. Where an enable
+misses, the plan's remedy is to duplicate its last register by region.
+
+=================================  ======  ===============  =========  =============  ============
+Enable                             Clones  Spread (um)      Registers  Buffer levels  Setup at SS
+=================================  ======  ===============  =========  =============  ============
+``u_farrow.clock_enable``          34      78 x 82          849        1              +7.2 ps
+``u_farrow.u_word_clock_gate``     8       18 x 32          206        0              +1.3 ps
+``u_nco.clock_enable``             20      51 x 67          509        0              +32.8 ps
+``u_noise.u_stage1_clock_gate``    23      90 x 39          568        0              +101.0 ps
+``u_ola.u_stage9_clock_gate``      6       11 x 44          159        1              +165.2 ps
+``u_regs.access_clock_enable``     5       9 x 23           128        0              +204.4 ps
+``u_regs.control_clock_enable``    9       74 x 10          219        1              +2.4 ps
+``u_noise.unit_clock_enable``      86      122 x 100        2,108      0              +35.5 ps
+=================================  ======  ===============  =========  =============  ============
+
+The transform enable drives 86 clones over the whole transform, which the
+flow's repair buffers. The SRAM parent clones are not in the table, and
+their enable setup is checked by the sign-off only.
+
+The targets are those of 1.1, judged with ``make clock-report`` at SS on
+the clock tree and global-route databases. On run 18's placement the 1.1
+tree gives 285.0 ps and 72.3 ps at clock tree synthesis, and the leaf tree
+of trial 6 226.5 ps and 77.6 ps, with the free leaves within 29.8 ps of
+each other and the clone leaves within 77.6 ps. Neither target is met. The
+skew is set by the trunk: its leaf driver inputs spread by 37 ps after
+sizing, because the groups are equal by count and not by load or wire, and
+a few leaves stay small where registers are scattered. Release 1.2 builds
+the leaf tree, because on the same placement it cuts the insertion delay by
+58 ps at about the same skew, and its timing after the repairs at the clock
+tree and global-route stages is no worse (run 19).
+
 Power
 -----
 
@@ -655,8 +735,11 @@ open. The gates, the TIELO and its net carry dont_touch, so that no repair
 sizes, buffers or removes them. The spare flops carry none, because the
 tree builder stops on a dont_touch cell (ODB-0370). Their D, SI and SE are
 on the TIELO and QN is open. Their clock pin is put on the clock port's net
-before the tree is built, and the clock tree stage hangs them on a free leaf
-next to their cluster like any register. The two flops of the cluster
+before the tree is built, and the clock tree stage puts them on free
+leaves like any free register. In a gated region, where no free register
+lies within reach, a cluster's two flops make a small leaf of their own
+(see Release 1.2 tree). The spare report fails on a spare flop behind a
+clock gate. The two flops of the cluster
 nearest the ring node take ``ring_clk`` and all others ``clk``. The spare
 flops are in no chain, and they are the second exception to full scan after
 the four reset-synchronizer flops. The placed-database scan check accepts a

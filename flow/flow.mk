@@ -293,6 +293,10 @@ views-bad:
 			if (cover) print "      RECT 0 0 " width " " height " ;"; next } \
 		inside && cover && /RECT/ { next } { print }' \
 		$(VIEWS_DIR)/elche_pni.lef > $(VIEWS_BAD)/abstract/elche_pni.lef
+	@echo "views-bad: the spare list with one spare moved by 1 um, one dropped and one line unreadable"
+	@awk '/^spare_/ && !moved { $$3 = sprintf("%.3f", $$3 + 1); moved = 1; print; next } \
+		/^spare_/ && !dropped { dropped = 1; next } { print } END { print "spare_unreadable" }' \
+		$(VIEWS_DIR)/elche_pni_spares.txt > $(VIEWS_BAD)/abstract/elche_pni_spares.txt
 	@{ $(call VIEWS_SESSION,$(VIEWS_BAD)/abstract,$(VIEWS_BAD)/abstract) RUN_SCRIPT=flow/views_check_layout.tcl \
 		RUN_LOG_NAME_STEM=check_layout; echo $$? > $(VIEWS_BAD)/abstract/status; }
 
@@ -308,6 +312,12 @@ views-bad:
 		echo "views-bad: PASS, the covered pins were found"; \
 	else \
 		echo "views-bad: FAIL, the covered pins were not found"; exit 1; \
+	fi
+	@if grep -q "^views: FAIL spare list names .*, 2 differ" $(VIEWS_BAD)/abstract/logs/check_layout.log \
+		&& grep -q "unread line 'spare_unreadable'" $(VIEWS_BAD)/abstract/logs/check_layout.log; then \
+		echo "views-bad: PASS, the faulty spare list was refused"; \
+	else \
+		echo "views-bad: FAIL, the faulty spare list was not refused"; exit 1; \
 	fi
 
 # Spare cells of a saved database (STAGE_ODB): clusters, ties, open outputs and the cover
