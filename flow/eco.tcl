@@ -273,13 +273,45 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
 
-# Check the routing
-set violations 0
-if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
-    close $report
+# Route the nets of any violation again
+# The router can leave a few violations between a rerouted net and an untouched neighbour that it
+# never rips up. Both nets lose their wires and are routed afresh, twice at most.
+proc drc_nets {drc_report} {
+    set nets {}
+    set violations 0
+    if {[file exists $drc_report]} {
+        set report [open $drc_report]
+        set text [read $report]
+        close $report
+        set violations [llength [regexp -all -inline -line {^violation type} $text]]
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            lappend nets $name
+        }
+    }
+    return [list $violations [lsort -unique $nets]]
 }
+for {set round 0} {$round < 2} {incr round} {
+    lassign [drc_nets $drc_report] violations names
+    if {$violations == 0} {
+        break
+    }
+    set cleared 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $mode: $violations routing violations, $cleared of their nets routed again"
+    if {$cleared == 0} {
+        break
+    }
+    route_changed $block $masters $route_arguments
+}
+
+# Check the routing
+lassign [drc_nets $drc_report] violations names
 if {$violations > 0} {
     utl::error FLW 601 "eco: $mode: $violations routing violations remain, see $drc_report"
 }

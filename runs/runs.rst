@@ -25,10 +25,12 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 15     18b8007  ECO, sign-off     +3.4      0         +5.2 FF     0         0      24,749 die
 16     50c86b9  Release, PASS     +3.4      0         +5.2 FF     0         0      24,749 die
 17     50c86b9  Whole sign-off    +3.4      0         +5.2 FF     0         0      24,749 die
+18     08a3cea  Clock tree        -0.5 *    n/a       +5.8 *      n/a       n/a    n/a
+19     33c91fa  Clock tree        -0.6 *    n/a       +9.2 *      n/a       n/a    n/a
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
-\* The flow's own timing after its second repair at global route, not
-sign-off's.
+\* The flow's own timing after its repair at the stage named (for run 07,
+its second repair at global route), not sign-off's.
 
 Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 ``04_first_signoff.rst``, ``05_rtl_freeze.rst``, ``06_signoff.rst``,
@@ -43,7 +45,10 @@ first whole build: 75.6 mW, routing, DRC and LVS failed after the ECO's
 reroute), ``15_eco.rst`` (the ECO's fault found and mended on run 14's
 routed database; ``make eco-bad`` end to end), ``16_release.rst``
 (release 1.1, SIGNOFF PASS, 75.6 mW; run 17, a second fresh clone of the
-same commit, with the same figures). Run 14's DRC count holds
+same commit, with the same figures). ``18_spares.rst`` (the spare cells on the
+1.1 tree, whose ECO stopped on a pin with no access point),
+``19_leaf_tree.rst`` (the release 1.2 leaf tree judged at clock tree
+synthesis on run 18's placement). Run 14's DRC count holds
 17,929 markers of the stock rules, which are not judged.
 ``signoff.csv`` holds the figures of run 15, written by ``signoff run
 --record``. Until run 15 it held run 09's, which runs 10 and 11 met within
