@@ -25,12 +25,13 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 15     18b8007  ECO, sign-off     +3.4      0         +5.2 FF     0         0      24,749 die
 16     50c86b9  Release, PASS     +3.4      0         +5.2 FF     0         0      24,749 die
 17     50c86b9  Whole sign-off    +3.4      0         +5.2 FF     0         0      24,749 die
-18     08a3cea  Clock tree        -0.5 *    n/a       +5.8 *      n/a       n/a    n/a
+18     08a3cea  ECO, stopped      +9.5 *    0         -5.3 FF *   0         160    n/a
 19     33c91fa  Clock tree        -0.6 *    n/a       +9.2 *      n/a       n/a    n/a
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
-\* The flow's own timing after its repair at the stage named (for run 07,
-its second repair at global route), not sign-off's.
+\* The flow's own timing, not sign-off's: for run 07 after its second
+repair at global route, for run 18 the ECO's timing of the routed
+database, for run 19 after the repair at the clock tree stage.
 
 Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 ``04_first_signoff.rst``, ``05_rtl_freeze.rst``, ``06_signoff.rst``,
