@@ -41,6 +41,28 @@ def read_netlist(path):
     return modules, instances
 
 
+def read_connections(path):
+    # Map each instance to its pins' nets, and list the nets that a TIELO drives
+    pins = collections.defaultdict(dict)
+    ties = set()
+    current = None
+    cell = None
+    with open(path) as handle:
+        for line in handle:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                cell, current = plain(match.group(1)), plain(match.group(2))
+            if current is None:
+                continue
+            for pin, net in re.findall(rf"\.(\w+)\s*\(\s*({IDENTIFIER})\s*\)", line):
+                pins[current][pin] = plain(net)
+                if cell.startswith("TIELO"):
+                    ties.add(plain(net))
+            if ");" in line:
+                current = None
+    return pins, ties
+
+
 def read_models(paths):
     modules = set()
     for path in paths:
@@ -123,18 +145,24 @@ def check_chains(arguments):
         problems.append(f"chain {chain} is beyond the {RING_CHAIN + 1} scan ports")
 
     # Report
-    scan_flops = sum(1 for cell in instances.values() if cell.startswith("SDFH"))
     for problem in problems[:20]:
         print(f"netlist_info: {problem}")
     if len(problems) > 20:
         print(f"netlist_info: {len(problems) - 20} more problems")
     if problems:
         return 1
-    unchained = scan_flops - len(seen)
     print(f"netlist_info: {len(lengths)} chains, {len(seen)} flops, lengths "
           + " ".join(str(lengths[chain]) for chain in sorted(lengths)))
-    if unchained:
-        print(f"netlist_info: {unchained} scan flops of the netlist are in no chain")
+
+    # Accept a flop outside the chains only as a spare with D, SI and SE tied low
+    outside = sorted(name for name, cell in instances.items() if cell.startswith("SDFH") and name not in seen)
+    pins, ties = read_connections(arguments.netlist)
+    spares = [name for name in outside
+              if name.startswith("spare_") and all(pins[name].get(pin) in ties for pin in ("D", "SI", "SE"))]
+    others = [name for name in outside if name not in spares]
+    print(f"netlist_info: {len(spares)} spare flops with D, SI and SE tied low are in no chain")
+    if others:
+        print(f"netlist_info: {len(others)} other scan flops of the netlist are in no chain: " + ", ".join(others[:5]))
         return 1
     with open(arguments.plusargs, "w") as handle:
         for chain in sorted(lengths):

@@ -27,7 +27,8 @@ fourstate-bad:
 scan-shift:
 	scripts/scan_shift.sh $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CHAINS) build/scan_shift/run
 
-# Show that two swapped scan inputs are caught, and that the same netlist passes unbroken
+# Show that two swapped scan inputs and a spare flop off its tie are caught, and that the same
+# netlist passes unbroken
 scan-shift-bad:
 	@mkdir -p build/scan_shift
 	@echo "scan-shift-bad: the unbroken netlist first"
@@ -41,4 +42,14 @@ scan-shift-bad:
 	  echo "scan-shift-bad: PASS, the swapped chain 0 was caught"; \
 	else \
 	  echo "scan-shift-bad: FAIL, the swapped chain 0 was not caught"; exit 1; \
+	fi
+	@echo "scan-shift-bad: now the spare flop with its SI on a chain net"
+	@sed 's/\.SI(spare_low))/.SI(state[0]))/' tests/cases/scan_chain.v > build/scan_shift/spare_logic.v
+	@{ scripts/scan_shift.sh build/scan_shift/spare_logic.v tests/cases/scan_chain.txt build/scan_shift/spare; \
+	  echo $$? > build/scan_shift/spare.status; } 2>&1 | tee build/scan_shift/spare.log
+	@if [ "$$(cat build/scan_shift/spare.status)" -ne 0 ] \
+	  && grep -q '^netlist_info: 1 other scan flops of the netlist are in no chain: spare_00_flop0' build/scan_shift/spare.log; then \
+	  echo "scan-shift-bad: PASS, the spare flop off its tie was caught"; \
+	else \
+	  echo "scan-shift-bad: FAIL, the spare flop off its tie was not caught"; exit 1; \
 	fi

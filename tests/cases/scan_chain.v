@@ -30,6 +30,7 @@ module elche_pni (clk, rst_n, ring_clk, ring_rst_n, sync, iq_in_valid, iq_in_i, 
   wire state_buffered;
   wire [1:0] count;
   wire [1:0] ring_state;
+  wire spare_low;
 
   TIELOx1_ASAP7_75t_L tie_low (.L(low));
 
@@ -69,6 +70,10 @@ module elche_pni (clk, rst_n, ring_clk, ring_rst_n, sync, iq_in_valid, iq_in_i, 
   SDFHx1_ASAP7_75t_L \u_ring.state_q[0]  (.CLK(ring_clk), .D(low), .SE(scan_en), .SI(scan_in[19]), .QN(ring_state[0]));
   SDFHx1_ASAP7_75t_L \u_ring.state_q[1]  (.CLK(ring_clk), .D(low), .SE(scan_en), .SI(ring_state[0]), .QN(ring_state[1]));
   assign scan_out[19] = ring_state[1];
+
+  // A spare flop, tied low and in no chain
+  TIELOx1_ASAP7_75t_L spare_00_tie0 (.L(spare_low));
+  SDFHx1_ASAP7_75t_L spare_00_flop0 (.CLK(clk), .D(spare_low), .SE(spare_low), .SI(spare_low));
 
   // Functional outputs
   assign iq_out_valid = low;
