@@ -778,8 +778,10 @@ the output stage with the matrix, the DC offset and the IQ out registers
 
 You judge the spares with ``make spare-report STAGE_ODB=...``. It lists each
 cluster with its cells and places, and fails unless every cluster holds the
-full mix, every spare is placed, tied and unread, the flops sit on their
-clock, dont_touch is set as above and no register lies more than 25 um
+full mix, the four busy-unit clusters are there, every spare is placed,
+tied and unread, the flops sit on an ungated net of their clock with one
+cluster on ``ring_clk`` within 25 um of the ring node, dont_touch is set as
+above on the cells and the tie nets, and no register lies more than 25 um
 from a cluster's centre. ``make check`` runs it on the placed database and
 ``make signoff`` on the final one. The figures below come from the placed
 database of the release 1.2 flow.

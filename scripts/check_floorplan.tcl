@@ -8,6 +8,7 @@ set exclude_file $::env(CHECK_EXCLUDE)
 set check_name check_floorplan
 set check_open_allowed 1
 source scripts/check_items.tcl
+source scripts/clock_port.tcl
 
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
@@ -242,36 +243,6 @@ report_item macro_orientation [expr {[llength $turned] == 0 && [llength $macros]
     "[llength $turned] of [llength $macros] macros (14 expected) are turned the wrong way"
 foreach line $turned {
     puts "  $line"
-}
-
-# Trace a clock pin back to its port through clock gates, buffers and inverters
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$driver findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
 }
 
 # Read the chains

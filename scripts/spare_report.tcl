@@ -4,6 +4,7 @@ set odb_file $::env(STAGE_ODB)
 set check_name spare_report
 set check_open_allowed 1
 source scripts/check_items.tcl
+source scripts/clock_port.tcl
 
 # Cells of one cluster by kind: count and master pattern
 set mix {
@@ -250,36 +251,6 @@ report_item dont_touch [expr {[llength $spares] > 0 && [llength $touch_faults] =
     "[llength $touch_faults] spares or tie nets with dont_touch set on a flop or clear on a gate or tie net"
 foreach line [lrange $touch_faults 0 19] {
     puts "  $line"
-}
-
-# Trace a clock pin back to its port through clock gates, buffers and inverters
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$driver findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
 }
 
 # Check the spare flops' clocks
