@@ -273,8 +273,8 @@ cases are numbered C1 to C10.
    * - C9
      - The read-back of the views' spare list is never seen failing in a test.
      - low
-     - Not done in a test. Open.
-     - None yet.
+     - ``make views-bad`` feeds the read-back a spare list with one spare moved by 1 um, one dropped and one line unreadable.
+     - ``make views-bad`` on run 20's views: the faulty spare list was refused.
    * - C10
      - The report chose the ring clock's cluster again from legalized places, so a 2 um shift could flip it and fail a good database.
      - low

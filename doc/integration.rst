@@ -24,7 +24,8 @@ folder (``build/views`` unless you set ``VIEWS_DIR``), with a manifest
 (``MANIFEST.txt``) that names the database, the commit and what made each
 file. Every view is read back by the tool that takes it before the target
 passes, and ``make views-bad`` shows that the read-back refuses a truncated
-timing model and an abstract whose obstructions cover its pins.
+timing model, an abstract whose obstructions cover its pins and a spare
+list that differs from the DEF.
 
 ====================================  ===========================================  ==========================================================
 File                                  Contents                                     Read back by

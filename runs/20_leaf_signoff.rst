@@ -74,6 +74,9 @@ keeps 0.08 points of margin.
 .. image:: images/20_route.png
    :width: 600
 
+``make views-bad`` on run 20's views, with the views target of commit 8231107
+and later, refused the truncated model, found the covered pins and refused
+a spare list with one spare moved, one dropped and one line unreadable.
+
 Not run: ``signoff run --release`` (the run is not signed off), a second
-fresh clone, ``make power-split``, and the views' read-back beyond ``make
-signoff``'s own views step.
+fresh clone and ``make power-split``.
