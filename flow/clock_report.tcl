@@ -244,10 +244,17 @@ foreach clock {clk ring_clk} {
     }
 }
 
-# Compare every register on an IQ or sync port path with the register mean
+# Compare every register on a port path of the core clock with the register mean
+# The last flop of each chain drives a scan output, so it counts too.
 source flow/register_cones.tcl
-set port_pins [lmap register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*]] \
-    {set register "$register/CLK"}]
+source scripts/clock_port.tcl
+set port_pins {}
+foreach register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*] \
+        [port_registers scan_out*]] {
+    if {[clock_port [[$block findInst $register] findITerm CLK]] eq "clk"} {
+        lappend port_pins "$register/CLK"
+    }
+}
 foreach corner $::env(CORNERS) {
     set offsets [lmap pin $port_pins {expr {[arrival $pin clk $corner] - $mean_at(clk,$corner)}}]
     lassign [spread $offsets] mean least largest
