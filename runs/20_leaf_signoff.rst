@@ -16,11 +16,13 @@ The sign-off command ended SIGNOFF FAIL on two checks, 26 passed::
             fail excepted_endpoints: 15028, recorded as 14654 (within 0.02)
     SIGNOFF FAIL elche_pni (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Port skew: two port registers of the butterfly sit on a clone leaf that
-lands 55 ps after the mean (61.8 ps at FF against 47.15). The flow's port
-step moves only port registers on free leaves, and finds them within 12
-cells of the IQ and sync ports: it lists 68 registers where the sign-off
-command lists 87. Both are for the next build. Record: the spare cells and
+Port skew: sign-off holds 87 registers to the limit, the 68 behind the IQ
+and sync ports and the last flop of each of the 19 core chains, which
+drives a scan output. Two chain ends in the butterfly sit on a clone leaf
+that lands 55 ps after the mean (61.8 ps at FF against 47.15). The flow's
+port step moved only the IQ and sync registers, and only on free leaves.
+Commit 985f0ba makes the clock report list the same 87 (on run 20's final
+database: -10.9 to +54.7 ps at SS). The fix is for the next build. Record: the spare cells and
 the gate clones add 225 um2 of cells and 374 excepted endpoints against
 run 15's record, as expected; ``runs/signoff.csv`` is recorded again from
 the first release 1.2 run that passes. Both items are in
