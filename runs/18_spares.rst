@@ -68,8 +68,15 @@ untouched neighbours stayed through all 64 iterations::
 
 They are 137 metal spacing (M1 and M2), 19 shorts, three end-of-line and
 one cut spacing. Commit e138bc2 makes the ECO clear both nets of every
-remaining violation and route them again, twice at most. That step has not
-run on this database.
+remaining violation and route them again, twice at most. Resumed once more
+with that script, the ECO came to the same 160 violations and cleared their
+nets::
+
+    eco: func: 160 routing violations, 77 of their nets routed again
+
+The router's first passes then read 402 violations and 304 partway through
+the next, and the run was stopped there for time, so whether the step clears
+them is not known. Run 20's ECO changed nothing and never reached it.
 
 Not run: the final report, the views, the sign-off command and the own
 checks on the final database.
