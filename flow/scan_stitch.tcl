@@ -5,38 +5,32 @@ set core_chains 19
 set ring_chain 19
 set chain_limit 500
 
-# Trace a clock pin back to its port through clock gates, buffers and inverters
-proc clock_port {iterm} {
+# Trace a clock pin back to its port
+source scripts/clock_port.tcl
+
+# Tell whether a clock gate lies between a clock pin and its port
+proc clock_gated {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver "NULL"
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
-                set driver $candidate
+                set driver [$candidate getInst]
             }
         }
-        if {$driver eq ""} {
-            return ""
+        if {$driver eq "NULL"} {
+            return 0
         }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
+        set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
+            return 1
         }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return 0
 }
 
 proc centre {inst} {
@@ -111,15 +105,28 @@ proc snake {group} {
     return [lmap entry [concat $up $down] {lindex $entry 0}]
 }
 
-# Keep those flops away from the end of a chain
-proc settle_end {chain} {
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![info exists ::scan_first_stage([lindex $chain $index])]} {
-            set last [lindex $chain $index]
-            return [concat [lreplace $chain $index $index] [list $last]]
+# Find the free flop nearest a point, never a synchronizer's first stage or a chain's end
+proc nearest_free {candidates x y} {
+    set best ""
+    set best_distance 0
+    foreach inst $candidates {
+        if {[info exists ::scan_first_stage($inst)] || [info exists ::chain_end($inst)]
+                || [clock_gated [$inst findITerm CLK]]} {
+            continue
+        }
+        lassign [centre $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
         }
     }
-    utl::error FLW 202 "a chain holds only synchronizer first stages"
+    return $best
+}
+
+proc remove_flop {chain inst} {
+    set index [lsearch -exact $chain $inst]
+    return [lreplace $chain $index $index]
 }
 
 # Cut the clk flops into strips of equal count, west to east
@@ -132,9 +139,48 @@ set total [llength $by_x]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    set chains($chain) [settle_end [snake [lrange $by_x $first $last]]]
+    set chains($chain) [snake [lrange $by_x $first $last]]
 }
-set chains($ring_chain) [settle_end [snake $flops(ring_clk)]]
+set chains($ring_chain) [snake $flops(ring_clk)]
+
+# End each chain on the free flop nearest its tail
+# The last flop drives scan_out, so sign-off holds it to the port register skew. Clone leaves
+# of the clock gates land later than the free leaves, so a free flop ends the chain. A clk
+# chain with none takes the nearest from another clk chain.
+array set ::chain_end {}
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    lassign [centre [lindex $chains($chain) end]] tail_x tail_y
+    set end [nearest_free $chains($chain) $tail_x $tail_y]
+    if {$end eq "" && $chain != $ring_chain} {
+        set candidates {}
+        for {set other 0} {$other < $core_chains} {incr other} {
+            if {$other != $chain} {
+                set candidates [concat $candidates $chains($other)]
+            }
+        }
+        set end [nearest_free $candidates $tail_x $tail_y]
+        for {set other 0} {$end ne "" && $other < $core_chains} {incr other} {
+            if {$other != $chain && [lsearch -exact $chains($other) $end] >= 0} {
+                set chains($other) [remove_flop $chains($other) $end]
+                puts "scan stitch: chain $chain has no free flop and ends on [$end getName] of chain $other"
+                set chains($chain) [concat $chains($chain) [list $end]]
+            }
+        }
+    }
+    if {$end eq ""} {
+        foreach inst $chains($chain) {
+            if {![info exists ::scan_first_stage($inst)]} {
+                set end $inst
+            }
+        }
+        if {$end eq ""} {
+            utl::error FLW 202 "chain $chain holds only synchronizer first stages"
+        }
+        puts "scan stitch: chain $chain has no free flop and ends on gated [$end getName]"
+    }
+    set chains($chain) [concat [remove_flop $chains($chain) $end] [list $end]]
+    set ::chain_end($end) 1
+}
 
 # Check the chain lengths
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
