@@ -268,8 +268,8 @@ cases are numbered C1 to C10.
    * - C8
      - After a metal-only change, one open row for the used spares would waive the report's items for every unused spare.
      - low
-     - Not done. A change must judge its used spares apart from the unused ones. Open.
-     - None yet.
+     - The spare report reads the change's used spares from a list (``SPARE_USED``), requires each to be wired in, and judges every other spare as before.
+     - ``make check-selftest``: with a list that names one rewired NOR and one spare still tied, the report fails ``used`` and passes ``tied`` and ``unread``.
    * - C9
      - The read-back of the views' spare list is never seen failing in a test.
      - low

@@ -129,6 +129,13 @@ chain ends on a synchronizer's first stage. An AND gate with ``scan_en``
 drives each ``scan_out``, so the outputs stay low in functional mode. Clock
 gates take ``scan_en`` on their test enable.
 
+The last flop of a chain drives a scan output, so sign-off holds it to the
+port register skew. Each chain therefore ends on the free (ungated) flop
+nearest its tail, which the tree puts on a free leaf. A strip of only gated
+flops takes the nearest free flop of another chain as its end: in the
+builds of commit 82f46b7, chain 4, in the butterfly, ends on a rotator flop
+of chain 5.
+
 Floorplan
 ---------
 
@@ -215,7 +222,8 @@ Port registers
 ~~~~~~~~~~~~~~
 
 The registers behind the IQ and sync ports lie at the west and east edges,
-where the leaves of the free branch are late. ``flow/post_cts.tcl`` moves each
+where the leaves of the free branch are late. The last flop of each ``clk``
+chain counts as a port register too, 87 in all. ``flow/post_cts.tcl`` moves each
 group of such registers on one leaf more than 15 ps from the mean onto a
 buffer of its own at the group's centre. The buffer is fed one, two or three
 levels above the leaf, whichever lands nearest the mean, and a group stays on
@@ -865,6 +873,9 @@ limits.
     except = ["spare_07_nand0", "spare_07_inv1"]
     reason = "cluster 07's NAND2 and inverter take the new select term"
 
-The spare report then counts the used spares as read and no longer tied.
-The change lists those items as open with its own name, and every unused
-spare must still pass.
+The change also lists its used spares in a file of its own, a line each
+with the spare's name and a reason, and runs ``make spare-report`` with
+``SPARE_USED`` naming that file. The report then requires each listed spare
+to be wired in (an input off its tie or an output read), leaves it out of
+the ``tied``, ``unread`` and ``dont_touch`` items, and judges every unused
+spare as before, so no open row is needed.

@@ -132,6 +132,41 @@ foreach cluster $clusters {
     }
 }
 
+# Read the spares that a metal-only change uses
+# SPARE_USED names a file of lines "name reason". A used spare leaves the tie, unread and
+# dont_touch items, which judge every other spare as before, and must be wired in.
+array set used {}
+set used_faults {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {![file readable $::env(SPARE_USED)]} {
+        lappend used_faults "the used spare list $::env(SPARE_USED) is missing"
+    } else {
+        set handle [open $::env(SPARE_USED)]
+        foreach line [split [read $handle] "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            set name [lindex $line 0]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || $inst ni $spares} {
+                lappend used_faults "$name is listed as used but is no spare"
+            } elseif {[llength $line] < 2} {
+                lappend used_faults "$name is listed as used without a reason"
+            } else {
+                set used($inst) $name
+            }
+        }
+        close $handle
+    }
+}
+set spares_unused {}
+foreach inst $spares {
+    if {![info exists used($inst)]} {
+        lappend spares_unused $inst
+    }
+}
+
 # Check that every spare is placed inside the core
 set unplaced {}
 foreach inst $spares {
@@ -164,6 +199,9 @@ foreach cluster $clusters {
     set own 0
     foreach entry $members($cluster) {
         lassign $entry kind number inst
+        if {[info exists used($inst)]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || ($kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK")} {
                 continue
@@ -185,7 +223,7 @@ foreach cluster $clusters {
             incr drivers
         } elseif {[$iterm isInputSignal]} {
             incr loads
-            if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+            if {![string match spare_${cluster}_* [[$iterm getInst] getName]] && ![info exists used([$iterm getInst])]} {
                 lappend untied "[$tie_net getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
@@ -202,9 +240,9 @@ foreach line [lrange $untied 0 19] {
     puts "  $line"
 }
 
-# Check that no spare output is read
+# Check that no unused spare output is read
 set read {}
-foreach inst $spares {
+foreach inst $spares_unused {
     if {[string match TIELO* [[$inst getMaster] getName]]} {
         continue
     }
@@ -225,14 +263,14 @@ foreach inst $spares {
     }
 }
 report_item unread [expr {[llength $spares] > 0 && [llength $read] == 0}] \
-    "[llength $read] spare outputs are read"
+    "[llength $read] outputs of unused spares are read"
 foreach line [lrange $read 0 19] {
     puts "  $line"
 }
 
 # Check dont_touch: set on the gates and ties, clear on the flops for the tree builder
 set touch_faults {}
-foreach inst $spares {
+foreach inst $spares_unused {
     set flop [string match SDFH* [[$inst getMaster] getName]]
     if {$flop == [$inst isDoNotTouch]} {
         lappend touch_faults "[$inst getName] has dont_touch [expr {[$inst isDoNotTouch] ? {set} : {clear}}]"
@@ -250,6 +288,32 @@ foreach cluster $clusters {
 report_item dont_touch [expr {[llength $spares] > 0 && [llength $touch_faults] == 0}] \
     "[llength $touch_faults] spares or tie nets with dont_touch set on a flop or clear on a gate or tie net"
 foreach line [lrange $touch_faults 0 19] {
+    puts "  $line"
+}
+
+# Check that each used spare is wired in: an input off its tie or an output read
+foreach inst [array names used] {
+    set wired 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && ![string match spare_* [$net getName]]} {
+            set wired 1
+        }
+        if {[$iterm isOutputSignal] && ([llength [$net getBTerms]] > 0
+                || [llength [lsearch -all -inline -not -exact [$net getITerms] $iterm]] > 0)} {
+            set wired 1
+        }
+    }
+    if {!$wired} {
+        lappend used_faults "$used($inst) is listed as used but is still tied and unread"
+    }
+}
+report_item used [expr {[llength $used_faults] == 0}] \
+    "[array size used] spares listed as used, [llength $used_faults] faults"
+foreach line [lrange $used_faults 0 19] {
     puts "  $line"
 }
 

@@ -176,5 +176,10 @@ check-selftest:
 	$(call expect_failure,high_layer,$(call floorplan_check,$(SELFTEST_DIR)/high_layer.odb,,tests/cases/config_wrong_layer.mk),routing_layers top_layer)
 	$(call expect_failure,slvt_heavy,STAGE_ODB=$(SELFTEST_DIR)/slvt_heavy.odb $(OPENROAD) scripts/slvt_share.tcl,limit)
 	$(call expect_failure,spare_faults,STAGE_ODB=$(SELFTEST_DIR)/spare_faults.odb $(OPENROAD) scripts/spare_report.tcl,clusters tied clocks)
+	$(call expect_failure,spare_used,SPARE_USED=tests/cases/spare_used.txt STAGE_ODB=$(SELFTEST_DIR)/spare_faults.odb \
+	  $(OPENROAD) scripts/spare_report.tcl,used clusters clocks)
+	@grep -q '^PASS tied:' $(SELFTEST_DIR)/spare_used.log && grep -q '^PASS unread:' $(SELFTEST_DIR)/spare_used.log \
+	  || { echo "check-selftest: FAIL, spare_used still judged its used NOR as unused"; exit 1; }
+	@echo "check-selftest: spare_used excused its used NOR from tied and unread"
 	$(call expect_failure,spare_flop_logic,$(call floorplan_check,$(SELFTEST_DIR)/spare_flop_logic.odb),chain_membership)
 	@echo "check-selftest: PASS, every fault was caught"

@@ -175,7 +175,8 @@ proc logic_net {block} {
 }
 
 # Move a pin from its spare tie onto another net
-# dont_touch on the tie net and the gate would refuse the change, so it is cleared first.
+# dont_touch on the tie net and the gate would refuse the change, so it is cleared first and
+# set again on the tie net.
 proc retie {iterm net} {
     set tie_net [$iterm getNet]
     if {$tie_net eq "NULL" || ![string match spare_* [$tie_net getName]]} {
@@ -185,12 +186,13 @@ proc retie {iterm net} {
     [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $tie_net setDoNotTouch 1
     puts "bad_layouts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$tie_net getName] to [$net getName]"
 }
 
 # Spare faults
-# Remove one spare NAND, put an input of one spare NOR on a register's output and clock one spare
-# flop from a clock gate.
+# Remove one spare NAND, put an input of the register file cluster's first NOR on a register's
+# output and clock one spare flop from a clock gate.
 set db [open_copy]
 set block [[$db getChip] getBlock]
 set removed [find_named $block spare_*_nand0]
@@ -198,7 +200,7 @@ puts "bad_layouts: removed [$removed getName]"
 $removed setDoNotTouch 0
 [[$removed findITerm A] getNet] setDoNotTouch 0
 odb::dbInst_destroy $removed
-retie [[find_named $block spare_*_nor0] findITerm A] [logic_net $block]
+retie [[find_named $block spare_regs_nor0] findITerm A] [logic_net $block]
 set flop [find_named $block spare_*_flop1]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
