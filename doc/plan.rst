@@ -129,12 +129,12 @@ chain ends on a synchronizer's first stage. An AND gate with ``scan_en``
 drives each ``scan_out``, so the outputs stay low in functional mode. Clock
 gates take ``scan_en`` on their test enable.
 
-The last flop of a chain drives a scan output, so sign-off holds it to the
-port register skew. Each chain therefore ends on the free (ungated) flop
-nearest its tail, which the tree puts on a free leaf. A strip of only gated
-flops takes the nearest free flop of another chain as its end: in the
-builds of commit 82f46b7, chain 4, in the butterfly, ends on a rotator flop
-of chain 5.
+The first flop of a chain takes a scan input and the last drives a scan
+output, so sign-off holds them to the port register skew. Each chain
+therefore begins and ends on the free (ungated) flops nearest its two ends,
+which the tree puts on free leaves. A strip of only gated flops takes the
+nearest free flops of another chain: chain 4 lies in the butterfly, whose
+registers are all gated.
 
 Floorplan
 ---------
@@ -222,8 +222,10 @@ Port registers
 ~~~~~~~~~~~~~~
 
 The registers behind the IQ and sync ports lie at the west and east edges,
-where the leaves of the free branch are late. The last flop of each ``clk``
-chain counts as a port register too, 87 in all. ``flow/post_cts.tcl`` moves each
+where the leaves of the free branch are late. The first and last flops of
+each ``clk`` chain count as port registers too. Sign-off counts 87 in the
+func mode, where ``scan_out`` is held at 0: the IQ and sync registers and
+the first flop of each chain. ``flow/post_cts.tcl`` moves each
 group of such registers on one leaf more than 15 ps from the mean onto a
 buffer of its own at the group's centre. The buffer is fed one, two or three
 levels above the leaf, whichever lands nearest the mean, and a group stays on

@@ -112,14 +112,37 @@ foreach inst [$block getInsts] {
 }
 
 # Place a leaf driver at the centre of its sinks, beside any macro it falls on
-proc place_leaf_driver {inst sinks} {
+# A row that ends at a macro feeds its last cells' rails from one side only. A trunk buffer put
+# there in run 21 read 3.06% of VSS drop, against 2.56% anywhere else, so trunk buffers keep
+# a clearance from a macro's side.
+proc place_leaf_driver {inst sinks {clearance 0}} {
     set count [llength $sinks]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
     set width [[$inst getMaster] getWidth]
+
+    # Merge the macro spans across the driver's row, since abutting macros form one
+    set spans {}
     foreach box $::leaf_macros {
         lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        if {$y > $bottom && $y < $top} {
+            lappend spans [list [expr {$left - $clearance}] [expr {$right + $clearance}]]
+        }
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {[llength $merged] && $left <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+        } else {
+            lappend merged $span
+        }
+    }
+
+    # Step out of a span to its nearer side
+    foreach span $merged {
+        lassign $span left right
+        if {$x > $left && $x < $right} {
             set x [expr {$x - $left < $right - $x ? $left - $width : $right + $width}]
         }
     }

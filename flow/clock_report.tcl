@@ -245,12 +245,14 @@ foreach clock {clk ring_clk} {
 }
 
 # Compare every register on a port path of the core clock with the register mean
-# The last flop of each chain drives a scan output, so it counts too.
+# The first and last flops of each chain take scan_in and drive scan_out, so they count too.
+# Sign-off counts 87 in the func mode, where scan_out is held at 0: the IQ and sync registers and
+# the chain starts.
 source flow/register_cones.tcl
 source scripts/clock_port.tcl
 set port_pins {}
 foreach register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*] \
-        [port_registers scan_out*]] {
+        [port_registers scan_in*] [port_registers scan_out*]] {
     if {[clock_port [[$block findInst $register] findITerm CLK]] eq "clk"} {
         lappend port_pins "$register/CLK"
     }

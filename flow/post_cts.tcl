@@ -87,22 +87,22 @@ proc worst_offset {pins} {
     return [tcl::mathfunc::max {*}[lmap offset [clock_offsets $pins] {expr {abs($offset)}}]]
 }
 
-# Bring the IQ, sync and chain-end port registers to the mean arrival
+# Bring the IQ, sync and chain port registers to the mean arrival
 # Sign-off holds registers on port paths within 30 ps of the registers' mean clock arrival. Those at
 # the die's far edges sit on late leaves, so each such group on a leaf gets a buffer of its own,
 # fed from one, two or three levels above the leaf, whichever lands nearest the mean.
-# The last flop of each clk chain drives scan_out, so it counts as a port register too.
+# The first and last flops of each clk chain take scan_in and drive scan_out, so they count too.
 source scripts/clock_port.tcl
 estimate_parasitics -placement
-set chain_ends {}
-foreach register [port_registers scan_out*] {
+set chain_ports {}
+foreach register [concat [port_registers scan_in*] [port_registers scan_out*]] {
     if {[clock_port [[$block findInst $register] findITerm CLK]] eq "clk"} {
-        lappend chain_ends $register
+        lappend chain_ports $register
     }
 }
-puts "post cts: [llength $chain_ends] chain-end flops on clk"
+puts "post cts: [llength $chain_ports] first and last chain flops on clk"
 set groups [dict create]
-foreach register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*] $chain_ends] {
+foreach register [concat [port_registers iq_in_*] [port_registers sync] [port_registers iq_out_*] $chain_ports] {
     set clock_net [[[$block findInst $register] findITerm CLK] getNet]
     if {[driving_buffer $clock_net] ne "NULL"} {
         dict lappend groups [$clock_net getName] $register

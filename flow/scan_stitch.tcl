@@ -110,7 +110,7 @@ proc nearest_free {candidates x y} {
     set best ""
     set best_distance 0
     foreach inst $candidates {
-        if {[info exists ::scan_first_stage($inst)] || [info exists ::chain_end($inst)]
+        if {[info exists ::scan_first_stage($inst)] || [info exists ::chain_fixed($inst)]
                 || [clock_gated [$inst findITerm CLK]]} {
             continue
         }
@@ -129,6 +129,30 @@ proc remove_flop {chain inst} {
     return [lreplace $chain $index $index]
 }
 
+# Take the free flop nearest one end of a chain, from another clk chain where it has none
+proc take_free {chain x y role} {
+    upvar #0 chains chains core_chains core_chains ring_chain ring_chain
+    set found [nearest_free $chains($chain) $x $y]
+    if {$found ne "" || $chain == $ring_chain} {
+        return $found
+    }
+    set candidates {}
+    for {set other 0} {$other < $core_chains} {incr other} {
+        if {$other != $chain} {
+            set candidates [concat $candidates $chains($other)]
+        }
+    }
+    set found [nearest_free $candidates $x $y]
+    for {set other 0} {$found ne "" && $other < $core_chains} {incr other} {
+        if {$other != $chain && [lsearch -exact $chains($other) $found] >= 0} {
+            set chains($other) [remove_flop $chains($other) $found]
+            set chains($chain) [concat $chains($chain) [list $found]]
+            puts "scan stitch: chain $chain has no free flop for its $role and takes [$found getName] of chain $other"
+        }
+    }
+    return $found
+}
+
 # Cut the clk flops into strips of equal count, west to east
 set by_x {}
 foreach inst $flops(clk) {
@@ -143,30 +167,15 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 set chains($ring_chain) [snake $flops(ring_clk)]
 
-# End each chain on the free flop nearest its tail
-# The last flop drives scan_out, so sign-off holds it to the port register skew. Clone leaves
-# of the clock gates land later than the free leaves, so a free flop ends the chain. A clk
-# chain with none takes the nearest from another clk chain.
-array set ::chain_end {}
+# Begin and end each chain on the free flops nearest its ends
+# The first flop takes scan_in and the last drives scan_out, so sign-off holds both to the port
+# register skew. Clone leaves of the clock gates land later than the free leaves, so free
+# flops begin and end the chains.
+array set ::chain_fixed {}
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     lassign [centre [lindex $chains($chain) end]] tail_x tail_y
-    set end [nearest_free $chains($chain) $tail_x $tail_y]
-    if {$end eq "" && $chain != $ring_chain} {
-        set candidates {}
-        for {set other 0} {$other < $core_chains} {incr other} {
-            if {$other != $chain} {
-                set candidates [concat $candidates $chains($other)]
-            }
-        }
-        set end [nearest_free $candidates $tail_x $tail_y]
-        for {set other 0} {$end ne "" && $other < $core_chains} {incr other} {
-            if {$other != $chain && [lsearch -exact $chains($other) $end] >= 0} {
-                set chains($other) [remove_flop $chains($other) $end]
-                puts "scan stitch: chain $chain has no free flop and ends on [$end getName] of chain $other"
-                set chains($chain) [concat $chains($chain) [list $end]]
-            }
-        }
-    }
+    lassign [centre [lindex $chains($chain) 0]] head_x head_y
+    set end [take_free $chain $tail_x $tail_y end]
     if {$end eq ""} {
         foreach inst $chains($chain) {
             if {![info exists ::scan_first_stage($inst)]} {
@@ -178,8 +187,15 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
         }
         puts "scan stitch: chain $chain has no free flop and ends on gated [$end getName]"
     }
-    set chains($chain) [concat [remove_flop $chains($chain) $end] [list $end]]
-    set ::chain_end($end) 1
+    set ::chain_fixed($end) 1
+    set head [take_free $chain $head_x $head_y start]
+    if {$head eq ""} {
+        set head [lindex [remove_flop $chains($chain) $end] 0]
+        puts "scan stitch: chain $chain has no free flop and begins on gated [$head getName]"
+    }
+    set ::chain_fixed($head) 1
+    set middle [remove_flop [remove_flop $chains($chain) $end] $head]
+    set chains($chain) [concat [list $head] $middle [list $end]]
 }
 
 # Check the chain lengths
