@@ -28,6 +28,7 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 18     08a3cea  ECO, stopped      +9.5 *    0         -5.3 FF *   0         160    n/a
 19     33c91fa  Clock tree        -0.6 *    n/a       +9.2 *      n/a       n/a    n/a
 20     13449a0  Whole sign-off    +13.7     0         +3.1 FF     0         0      24,749 die
+21     82f46b7  Whole sign-off    +14.7     0         +0.8 FF     0         0      24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing, not sign-off's: for run 07 after its second
@@ -52,8 +53,10 @@ same commit, with the same figures). ``18_spares.rst`` (the spare cells on the
 ``19_leaf_tree.rst`` (the release 1.2 leaf tree judged at clock tree
 synthesis on run 18's placement), ``20_leaf_signoff.rst`` (release 1.2's
 first whole build: 76.3 mW, insertion 211.1 ps, SIGNOFF FAIL on port skew
-and the record). Run 14's DRC count holds
+and the record), ``21_chain_ends.rst`` (chains end on free flops; port
+skew passes, VSS drop fails at a trunk buffer at a row end; its figures are
+the record). Run 14's DRC count holds
 17,929 markers of the stock rules, which are not judged.
-``signoff.csv`` holds the figures of run 15, written by ``signoff run
---record``. Until run 15 it held run 09's, which runs 10 and 11 met within
-its 2%.
+``signoff.csv`` holds the figures of run 21, written by ``signoff run
+--record`` on its build. Before, it held run 15's (release 1.1), and until
+run 15 run 09's, which runs 10 and 11 met within its 2%.
