@@ -130,8 +130,9 @@ proc remove_flop {chain inst} {
 }
 
 # Take the free flop nearest one end of a chain, from another clk chain where it has none
+# The flow sources this script inside a procedure, so the chains are the caller's.
 proc take_free {chain x y role} {
-    upvar #0 chains chains core_chains core_chains ring_chain ring_chain
+    upvar 1 chains chains core_chains core_chains ring_chain ring_chain
     set found [nearest_free $chains($chain) $x $y]
     if {$found ne "" || $chain == $ring_chain} {
         return $found
