@@ -380,7 +380,13 @@ against 2.13 fF, which the trunk pays for.
 trunk of two levels over the leaf drivers of ``clk``: ``BUFx16f`` buffers
 at the centres of groups of 16 leaf drivers, and ``BUFx24`` buffers over
 groups of five of those. That is two levels below the tap, one fewer than
-the three that the insertion estimate allows. The tree builder builds only
+the three that the insertion estimate allows. A driver whose group centre
+falls on a macro steps out to the nearer side of the macros that abut
+across its row, and a trunk buffer keeps 5.6 um from that side
+(``CLOCK_TRUNK_CLEARANCE``): at a row end the rails are fed from one side,
+and a ``BUFx24`` there read 3.06% of VSS drop in run 21. That clearance
+widened the free leaves' spread at the clock tree stage from 24.6 to
+42.5 ps in run 24, which is not yet closed. The tree builder builds only
 the ring clock's four leaves. After the build, ``flow/clock_balance.tcl``
 sizes each buffer of the last trunk level (``BUFx24`` down to ``BUFx10``)
 so that its leaf drivers' inputs land nearest the level's median, hangs each

@@ -29,11 +29,15 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 19     33c91fa  Clock tree        -0.6 *    n/a       +9.2 *      n/a       n/a    n/a
 20     13449a0  Whole sign-off    +13.7     0         +3.1 FF     0         0      24,749 die
 21     82f46b7  Whole sign-off    +14.7     0         +0.8 FF     0         0      24,749 die
+22     50c86b9  Release 1.1 again +3.4      0         +5.2 FF     0         0      24,749 die
+23     61649c8  Placement, stop   n/a       n/a       n/a         n/a       n/a    n/a
+24     9334f92  Global route      -12.4 *   n/a       +5.5 *      0         n/a    n/a
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing, not sign-off's: for run 07 after its second
 repair at global route, for run 18 the ECO's timing of the routed
-database, for run 19 after the repair at the clock tree stage.
+database, for run 19 after the repair at the clock tree stage, for run 24
+after the second repair at global route.
 
 Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 ``04_first_signoff.rst``, ``05_rtl_freeze.rst``, ``06_signoff.rst``,
@@ -55,7 +59,10 @@ synthesis on run 18's placement), ``20_leaf_signoff.rst`` (release 1.2's
 first whole build: 76.3 mW, insertion 211.1 ps, SIGNOFF FAIL on port skew
 and the record), ``21_chain_ends.rst`` (chains end on free flops; port
 skew passes, VSS drop fails at a trunk buffer at a row end; its figures are
-the record). Run 14's DRC count holds
+the record), ``22_rebuild_1_1.rst`` (release 1.1 built again from its
+commit: SIGNOFF PASS, run 16's figures), ``23_clone_stops.rst`` (runs 23
+and 24: scan stitch stopped in a procedure's scope; the chain starts and
+the trunk clearance judged at the clock tree and global route). Run 14's DRC count holds
 17,929 markers of the stock rules, which are not judged.
 ``signoff.csv`` holds the figures of run 21, written by ``signoff run
 --record`` on its build. Before, it held run 15's (release 1.1), and until
