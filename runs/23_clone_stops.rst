@@ -13,8 +13,8 @@ by sourcing the script inside a procedure.
 Run 24 is ``make signoff FLOW_CORES=14`` from a fresh clone of commit
 9334f92, with an empty HOME. It holds the two fixes for run 21's failures:
 each chain begins and ends on a free flop, and trunk buffers keep 5.6 um
-from a macro's side. The session ended before its detailed route, so it
-has no sign-off verdict.
+from a macro's side. The session ended during its ECO, so it has no
+sign-off verdict.
 
 Scan stitch
 -----------
@@ -67,5 +67,16 @@ the workload's clock activity, so it cannot show the trunk buffer's spike
 that sign-off found, and the clearance's effect on sign-off's drop is known
 only from the moved-buffer trial on run 21's database (2.58%).
 
-Not run: detailed route and everything after it for run 24, ``signoff run
---release`` and the second fresh clone of release 1.2.
+Detailed route and ECO
+----------------------
+
+Detailed route ended with 0 violations. The ECO's first func round, on the
+extracted routed database, found setup +0.3 ps at SS and one hold miss at
+FF, -0.4 ps on a scan input (``u_xbuf_b.read_data_v[31]`` to
+``u_xbuf_a.read_data_v[30]``). It added or resized 141 cells, routed 285
+nets again and read setup +0.3 ps at SS and hold +3.6 ps at FF after. The
+session ended during its shift round.
+
+Not run: the ECO's later rounds and everything after them for run 24,
+``signoff run --release`` and the second fresh clone of release 1.2. With
+setup at SS at +0.3 ps, run 24 has less setup margin than run 21 (+14.7 ps).
