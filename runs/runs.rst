@@ -29,7 +29,7 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 19     33c91fa  Clock tree        -0.6 *    n/a       +9.2 *      n/a       n/a    n/a
 20     13449a0  Whole sign-off    +13.7     0         +3.1 FF     0         0      24,749 die
 21     82f46b7  Whole sign-off    +14.7     0         +0.8 FF     0         0      24,749 die
-22     50c86b9  Release 1.1 again +3.4      0         +5.2 FF     0         0      24,749 die
+22     50c86b9  Rebuilt 1.1       +3.4      0         +5.2 FF     0         0      24,749 die
 23     61649c8  Placement, stop   n/a       n/a       n/a         n/a       n/a    n/a
 24     9334f92  ECO, stopped      +0.3 *    0         +3.6 FF *   0         0      n/a
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
