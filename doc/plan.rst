@@ -382,11 +382,14 @@ at the centres of groups of 16 leaf drivers, and ``BUFx24`` buffers over
 groups of five of those. That is two levels below the tap, one fewer than
 the three that the insertion estimate allows. A driver whose group centre
 falls on a macro steps out to the nearer side of the macros that abut
-across its row, and a trunk buffer keeps 5.6 um from that side
-(``CLOCK_TRUNK_CLEARANCE``): at a row end the rails are fed from one side,
-and a ``BUFx24`` there read 3.06% of VSS drop in run 21. That clearance
-widened the free leaves' spread at the clock tree stage from 24.6 to
-42.5 ps in run 24, which is not yet closed. The tree builder builds only
+across its row. A trunk buffer also keeps one via stack of each supply
+between itself and the end of its row segment, at a macro or the core's
+side: at a row end the rails are fed from one side, and a ``BUFx24`` there
+read 3.06% of VSS drop in run 21. The stacks lie under the M9 straps, so
+the step is 0.8 to 4.1 um. A fixed 5.6 um step, as in run 24, moved the
+trunk buffers further off their group centres, and on the same placement
+widened the free leaves' spread at the clock tree stage from 29.6 to
+42.5 ps (run 26). The tree builder builds only
 the ring clock's four leaves. After the build, ``flow/clock_balance.tcl``
 sizes each buffer of the last trunk level (``BUFx24`` down to ``BUFx10``)
 so that its leaf drivers' inputs land nearest the level's median, hangs each

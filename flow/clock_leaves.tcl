@@ -111,11 +111,27 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Via stack columns of each supply
+# The rails join the M9 straps by one via stack where they cross, so each strap's centre is a
+# column of stacks on every row that reaches it.
+set ::stack_columns [dict create]
+foreach net_name {VDD VSS} {
+    set columns {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    dict set ::stack_columns $net_name [lsort -integer -unique $columns]
+}
+
 # Place a leaf driver at the centre of its sinks, beside any macro it falls on
-# A row that ends at a macro feeds its last cells' rails from one side only. A trunk buffer put
-# there in run 21 read 3.06% of VSS drop, against 2.56% anywhere else, so trunk buffers keep
-# a clearance from a macro's side.
-proc place_leaf_driver {inst sinks {clearance 0}} {
+# A row that ends at a macro or at the core's side feeds its last cells' rails from one side
+# only. A trunk buffer put there in run 21 read 3.06% of VSS drop, against 2.56% anywhere
+# else, so a fed driver keeps a via stack of each supply between itself and each row end.
+proc place_leaf_driver {inst sinks {fed 0}} {
     set count [llength $sinks]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
@@ -126,7 +142,7 @@ proc place_leaf_driver {inst sinks {clearance 0}} {
     foreach box $::leaf_macros {
         lassign $box left bottom right top
         if {$y > $bottom && $y < $top} {
-            lappend spans [list [expr {$left - $clearance}] [expr {$right + $clearance}]]
+            lappend spans [list $left $right]
         }
     }
     set merged {}
@@ -144,6 +160,40 @@ proc place_leaf_driver {inst sinks {clearance 0}} {
         lassign $span left right
         if {$x > $left && $x < $right} {
             set x [expr {$x - $left < $right - $x ? $left - $width : $right + $width}]
+        }
+    }
+
+    # Keep a fed driver inside the outermost stacks of its row segment
+    if {$fed} {
+        set core [[ord::get_db_block] getCoreArea]
+        set start [$core xMin]
+        set end [$core xMax]
+        foreach span $merged {
+            lassign $span left right
+            if {$right <= $x} {
+                set start [expr {max($start, $right)}]
+            } elseif {$left >= $x} {
+                set end [expr {min($end, $left)}]
+            }
+        }
+        set low $start
+        set high $end
+        dict for {net_name columns} $::stack_columns {
+            set inside [lmap column $columns {expr {$column > $start && $column < $end ? $column : [continue]}}]
+            if {[llength $inside] >= 2} {
+                set low [expr {max($low, [lindex $inside 0])}]
+                set high [expr {min($high, [lindex $inside end])}]
+            }
+        }
+        if {$high - $low >= $width} {
+            set wanted $x
+            set x [expr {max($x, $low + $width / 2)}]
+            set x [expr {min($x, $high - $width / 2)}]
+            if {$x != $wanted} {
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                puts [format "clock leaves: %s moved %.2f um into its row, off the end at %.2f um" [$inst getName] \
+                    [expr {double($x - $wanted) / $dbu}] [expr {double($x < $wanted ? $end : $start) / $dbu}]]
+            }
         }
     }
     set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set trunk_masters [lmap name $::env(CLOCK_TRUNK_BUFFERS) {[ord::get_db] findMaster $name}]
 set trunk_fanouts $::env(CLOCK_TRUNK_FANOUTS)
-set trunk_clearance [expr {round($::env(CLOCK_TRUNK_CLEARANCE) * [$block getDbUnitsPerMicron])}]
 
 # Inputs of the cells that a net drives, each with its cell's centre
 proc net_sinks {net} {
@@ -38,7 +37,7 @@ foreach clock_name $::env(CLOCK_TRUNK_CLOCKS) {
             [$buffer findITerm Y] connect $net
             move_sinks $group $net
             [$buffer findITerm A] connect $root
-            place_leaf_driver $buffer $group $trunk_clearance
+            place_leaf_driver $buffer $group 1
             incr index
         }
         puts [format "clock trunk: %s level %d, %d %s" $clock_name $level $index [$master getName]]

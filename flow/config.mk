@@ -97,8 +97,6 @@ export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_CLOCKS = clk
 export CLOCK_TRUNK_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_FANOUTS = 5 16
-# Clearance of trunk buffers from a macro's side, in um: one M9 strap pitch of each supply
-export CLOCK_TRUNK_CLEARANCE = 5.6
 
 # The tree builder builds only the ring clock's four leaves.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

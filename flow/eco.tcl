@@ -6,6 +6,7 @@ set step $::env(ECO_STEP)
 set sdc_file $::env(ECO_SDC)
 set database $::env(RESULTS_DIR)/$::env(ECO_STAGE).odb
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_floor $::env(ECO_HOLD_FLOOR)
 set path_limit $::env(ECO_PATHS)
 puts "eco: $mode: $step: $database against $sdc_file"
 
@@ -52,23 +53,26 @@ foreach chosen [lsort [array names ::clock_arrival::chosen]] {
 }
 
 # Time every corner for setup and hold, list the misses and return their endpoints
+# A hold slack under the floor counts as a miss: the block's hold reads 4 to 6 ps worse in the
+# chip's flat timing than alone, so the block keeps that much in hand.
 proc time_mode {when} {
-    global mode path_limit
+    global mode path_limit hold_floor
     set ends [dict create setup {} hold {}]
     foreach corner $::env(CORNERS) {
         foreach delay {max min} {
             set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set floor [expr {$delay eq "max" ? 0 : $hold_floor}]
             set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
             set worst [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
             set failing {}
             foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-                if {[get_property $path slack] < 0} {
+                    -endpoint_path_count 1 -slack_max $floor -sort_by_slack] {
+                if {[get_property $path slack] < $floor} {
                     lappend failing $path
                 }
             }
-            puts [format "eco: %s: %s %-4s %-5s worst %7s ps, %d failing endpoints" $mode $when $corner $check \
-                $worst [llength $failing]]
+            puts [format "eco: %s: %s %-4s %-5s worst %7s ps, %d failing endpoints under %s ps" $mode $when \
+                $corner $check $worst [llength $failing] $floor]
             foreach path [lrange $failing 0 [expr {$path_limit - 1}]] {
                 set endpoint [get_full_name [get_property $path endpoint]]
                 puts [format "eco: %s: %s %-4s %-5s %7.1f ps  %s to %s" $mode $when $corner $check \
@@ -90,7 +94,7 @@ set hold_ends [dict get $misses hold]
 
 # Leave the database as it is when nothing fails
 if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} {
-    puts "eco: $mode: nothing fails at [join $::env(CORNERS) { or }], database unchanged"
+    puts "eco: $mode: nothing fails at [join $::env(CORNERS) { or }] (hold floor $hold_floor ps), database unchanged"
     exit
 }
 puts "eco: $mode: [llength $setup_ends] setup and [llength $hold_ends] hold endpoints fail, repairing"

@@ -65,15 +65,16 @@ route: memories
 # first one's input delays with a reference pin. A mode with no miss leaves the database as it
 # is. Rounds repeat until one changes nothing, so that every mode is timed after the last change.
 # Each round extracts the database in a session of its own first, since extraction strips the
-# router's patches from the wires it reads. Hold is repaired to the flow's own margin of 10 ps,
-# since the rerouted nets' wires differ from their estimate.
+# router's patches from the wires it reads. Hold under 5 ps counts as a miss, and is repaired
+# to the flow's own margin of 10 ps, since the rerouted nets' wires differ from their estimate.
 ECO_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
 ECO_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_FLOOR ?= 5
 ECO_PATHS ?= 20
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/elche_pni/base
 ECO_ARGUMENTS = ECO_STAGE=5_4_eco ECO_MODE=$$mode ECO_SDC=$${entry\#*:} \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PATHS=$(ECO_PATHS)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_PATHS=$(ECO_PATHS)
 
 eco: memories
 	$(call FLOW_STAGE_INPUT,5_route.odb,route)
@@ -115,7 +116,7 @@ eco-bad: memories
 	@{ $(MAKE) --no-print-directory eco FLOW_WORK=$(ECO_BAD_WORK) ECO_MODES=hold:tests/cases/eco_hold_uncertainty.sdc; \
 		echo $$? > $(ECO_BAD_WORK)/status; } 2>&1 | tee $(ECO_BAD_WORK)/eco.log
 	@if [ "$$(cat $(ECO_BAD_WORK)/status)" -eq 0 ] \
-		&& grep -q "^eco: hold: before fast hold .* [1-9][0-9]* failing endpoints" $(ECO_BAD_LOGS)/5_4_eco_1_hold.log \
+		&& grep -q "^eco: hold: before fast hold .* [1-9][0-9]* failing endpoints under" $(ECO_BAD_LOGS)/5_4_eco_1_hold.log \
 		&& grep -q "^eco: hold: database changed" $(ECO_BAD_LOGS)/5_4_eco_1_hold.log \
 		&& grep -q "^eco: hold: nothing fails" $(ECO_BAD_LOGS)/5_4_eco_2_hold.log; then \
 		echo "eco-bad: PASS, the hold misses were mended and a second round found none"; \
