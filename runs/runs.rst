@@ -32,12 +32,15 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 22     50c86b9  Rebuilt 1.1       +3.4      0         +5.2 FF     0         0      24,749 die
 23     61649c8  Placement, stop   n/a       n/a       n/a         n/a       n/a    n/a
 24     9334f92  ECO, stopped      +0.3 *    0         +3.6 FF *   0         0      n/a
+25     d590f5b  Clock tree, stop  -0.1 *    n/a       -54.3 *     n/a       n/a    n/a
+26     9ddcf38  Tree trials       -1.9 *    n/a       +6.8 *      n/a       n/a    n/a
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing, not sign-off's: for run 07 after its second
 repair at global route, for run 18 the ECO's timing of the routed
 database, for run 19 after the repair at the clock tree stage, for run 24
-the ECO's timing after its first round.
+the ECO's timing after its first round, for runs 25 and 26 after the
+repair at the clock tree stage (run 26: its third trial).
 
 Records: ``01_width.rst``, ``02_first_place.rst``, ``03_first_route.rst``,
 ``04_first_signoff.rst``, ``05_rtl_freeze.rst``, ``06_signoff.rst``,
@@ -62,7 +65,9 @@ skew passes, VSS drop fails at a trunk buffer at a row end; its figures are
 the record), ``22_rebuild_1_1.rst`` (release 1.1 built again from its
 commit: SIGNOFF PASS, run 16's figures), ``23_clone_stops.rst`` (runs 23
 and 24: scan stitch stopped in a procedure's scope; the chain starts and
-the trunk clearance judged up to the ECO). Run 14's DRC count holds
+the trunk clearance judged up to the ECO), ``25_trunk_stacks.rst`` (runs
+25 and 26: the clearance widened the spread; trunk buffers keep a via
+stack of each supply from their row's end instead). Run 14's DRC count holds
 17,929 markers of the stock rules, which are not judged.
 ``signoff.csv`` holds the figures of run 21, written by ``signoff run
 --record`` on its build. Before, it held run 15's (release 1.1), and until
