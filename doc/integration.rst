@@ -10,11 +10,12 @@ it at chip level. What the block does at its ports is specified in
 *Elche-PNI interface*, and how it is built in *Elche-PNI implementation
 plan*.
 
-Release 1.1 is signed off (run 16), and its views are the hand-off. It
-gates the SRAM and register clocks to bring the workload power from
-103.2 mW to 75.6 mW, with the ports and their function unchanged. Release
-1.0 (run 11) stays buildable from its commit. The README's status and
-targets table give the figures of both.
+Release 1.2 is signed off (run 27), and its views are the hand-off. It
+keeps release 1.1's ports, function and gated clocks (76.4 mW on the
+workload), and adds 638 spare cells for later metal-only changes and a
+leaf-gated clock tree. Releases 1.1 (run 16) and 1.0 (run 11) stay
+buildable from their commits. The README's status and targets table give
+the figures of all three.
 
 Hand-off views
 --------------
@@ -129,19 +130,22 @@ Clock           Mode func     Mode shift  Pin
                 asynchronous              centre
 ==============  ============  ==========  ====================================
 
-Each clock has its own tree inside the block, built with ``BUFx12`` from
-its pin. The SRAM clock pins hang on the register tree. The timing model
-carries the tree as the clock pin's insertion delay, for the rising edge:
+Each clock has its own tree inside the block, from a ``BUFx24`` at its
+pin: for ``clk`` a trunk of ``BUFx24`` and ``BUFx16f`` buffers over leaves
+of at most 30 registers, each driven by a ``BUFx12f`` or by a clone of its
+group's clock gate. The SRAM clock pins hang on the register tree. The
+timing model carries the tree as the clock pin's insertion delay, for the
+rising edge:
 
 ==============  ===============  ===============  ===============
 Clock           SS               TT               FF
 ==============  ===============  ===============  ===============
-``clk``         235 to 331 ps    183 to 257 ps    148 to 216 ps
-``ring_clk``    56 to 62 ps      42 to 48 ps      35 to 39 ps
+``clk``         175 to 273 ps    136 to 231 ps    113 to 211 ps
+``ring_clk``    94 to 102 ps     71 to 78 ps      58 to 65 ps
 ==============  ===============  ===============  ===============
 
-The ``clk`` pin loads the chip's tree with 9.4 fF and ``ring_clk`` with
-4.0 fF (SS). Balance the chip's tree to the block's clock pin with these
+The ``clk`` pin loads the chip's tree with 2.5 fF and ``ring_clk`` with
+5.7 fF (SS). Balance the chip's tree to the block's clock pin with these
 insertion delays. With a propagated clock the model's arcs count from the
 edge at the clock pin. With an ideal clock OpenSTA takes the model's
 insertion delay out of them.
@@ -205,23 +209,25 @@ the registers later.
 ========================================================  =========================  =========  =========  =========
 Pins                                                      Figure                     SS         TT         FF
 ========================================================  =========================  =========  =========  =========
-``iq_in_*``                                               setup                      -64.4 ps   -63.8 ps   -62.4 ps
-``iq_in_*``                                               hold                       150.1 ps   126.8 ps   112.6 ps
-``sync``                                                  setup                      -88.5 ps   -83.5 ps   -78.2 ps
-``sync``                                                  hold                       129.0 ps   113.2 ps   105.2 ps
-``iq_out_*``                                              clock to output, latest    537.0 ps   401.6 ps   325.0 ps
-``iq_out_*``                                              clock to output, earliest  453.6 ps   339.8 ps   275.7 ps
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   setup                      322.0 ps   228.1 ps   180.6 ps
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   hold                       35.4 ps    30.8 ps    29.6 ps
-``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, latest    427.7 ps   302.8 ps   234.9 ps
-``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, earliest  238.3 ps   169.8 ps   129.7 ps
-``rst_n``                                                 recovery                   -226.3 ps  -171.8 ps  -140.9 ps
-``ring_rst_n``                                            recovery                   -83.8 ps   -63.5 ps   -51.5 ps
+``iq_in_*``                                               setup                      -18.4 ps   -32.6 ps   -40.1 ps
+``iq_in_*``                                               hold                       91.3 ps    92.9 ps    92.8 ps
+``sync``                                                  setup                      -60.5 ps   -64.1 ps   -64.8 ps
+``sync``                                                  hold                       107.7 ps   98.7 ps    95.8 ps
+``iq_out_*``                                              clock to output, latest    492.3 ps   373.0 ps   305.8 ps
+``iq_out_*``                                              clock to output, earliest  409.6 ps   312.1 ps   257.7 ps
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   setup                      306.6 ps   215.3 ps   169.4 ps
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   hold                       36.8 ps    34.5 ps    33.8 ps
+``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, latest    446.3 ps   318.3 ps   248.6 ps
+``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``  clock to output, earliest  256.8 ps   185.1 ps   143.4 ps
+``scan_in``                                               setup                      66.4 ps    48.4 ps    40.2 ps
+``scan_in``                                               hold                       121.3 ps   101.3 ps   95.1 ps
+``rst_n``                                                 recovery                   -181.2 ps  -144.7 ps  -124.0 ps
+``ring_rst_n``                                            recovery                   -99.1 ps   -76.5 ps   -63.0 ps
 ========================================================  =========================  =========  =========  =========
 
 Each figure is the worst of its pins. These figures come from ``make
-views`` in run 16, release 1.1's signed-off build, on its final database
-(see *Run 16* in ``runs/``); the Liberty models in the hand-off folder,
+views`` in run 27, release 1.2's signed-off build, on its final database
+(see *Runs 27 and 28* in ``runs/``); the Liberty models in the hand-off folder,
 which ``make signoff`` builds from the final database, hold them. The
 other figures on this page that name the views run come from commit
 44955b1. Note that the model carries no derate, because
@@ -250,7 +256,7 @@ hold the ``clk`` flops and chain 19 the ``ring_clk`` flops, and in shift
 mode both clocks run at 10 ns. ``elche_pni_scan_chains.txt`` lists the flops
 of each chain by position from ``scan_in``. Each stage inverts, because the
 scan flop ``SDFH`` has only an inverted output. In the views run the chains
-held 357 or 358 flops each and chain 19 held 103, against a limit of 500.
+held 357 to 359 flops each and chain 19 held 103, against a limit of 500.
 The four reset-synchronizer flops are in no chain.
 
 Spare cells
@@ -290,15 +296,19 @@ and the SRAM views it selects are in ``memories/``.
 Open items
 ----------
 
-- Release 1.1 is signed off (run 16, SIGNOFF PASS); the views of that run
+- Release 1.2 is signed off (run 27, SIGNOFF PASS); the views of that run
   are the hand-off, and the port figures above come from them.
-- In release 1.1 every SRAM clock and six register groups are gated. The
+- Every SRAM clock and six register groups are gated, as in release 1.1. The
   chip sees no change at the ports, but the block's clock pin power falls
   with its SRAM access duty (see *Elche-PNI implementation plan*, Workload
   power).
-- The static drop is 1.41% on VDD and 2.59% on VSS (run 16) of the
+- The static drop is 1.70% on VDD and 2.98% on VSS (run 27) of the
   specification's 3%, with the bump plan above; a drop at chip level adds
-  to it.
+  to it. The VSS figure leaves almost no room, at a trunk buffer near a
+  row end beside the twiddle SRAM.
+- Hold at FF is +4.5 ps inside the block (run 27). Flat timing at chip
+  level can read hold inside a block 4 to 6 ps worse, so time the block's
+  scan inputs flat at the chip's fast corner.
 - Timing through the SRAMs rests on their typical-only views, so the
   block's own slack figures are estimates. The model's port arcs do not
   pass through an SRAM.

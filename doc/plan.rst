@@ -440,6 +440,20 @@ the leaf tree, because on the same placement it cuts the insertion delay by
 58 ps at about the same skew, and its timing after the repairs at the clock
 tree and global-route stages is no worse (run 19).
 
+In the release build (run 27) the leaf tree reads, at SS, 235.2 ps of mean
+insertion and 75.7 ps of skew at the clock tree stage (free leaves within
+29.6 ps), 241.8 ps and 79.4 ps at global route (free leaves within
+28.9 ps), and on the final database, extracted, 217.6 ps and 73.4 ps
+(free leaves within 34.1 ps; 80.0 ps of skew at FF in the sign-off's clock
+check). The insertion target is met; the skew target stays open. The skew
+is set by the trunk's own spread: its last level's leaf inputs land 201.8
+to 238.7 ps after the pin at the clock tree stage, and the clone leaves of
+the butterfly strip, the most crowded part of the block, arrive last. The
+tree has 125 buffers (13 ``BUFx24``, 2 ``BUFx16f``, 92 ``BUFx12f``,
+14 ``BUFx12``, 4 ``BUFx10``), 213 clock gates with the clones, no dummy
+load, and every register at level 4, against release 1.1's 398 ``BUFx12``,
+27 gates and levels 7 to 9.
+
 Power
 -----
 

@@ -34,6 +34,8 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC 
 24     9334f92  ECO, stopped      +0.3 *    0         +3.6 FF *   0         0      n/a
 25     d590f5b  Clock tree, stop  -0.1 *    n/a       -54.3 *     n/a       n/a    n/a
 26     9ddcf38  Tree trials       -1.9 *    n/a       +6.8 *      n/a       n/a    n/a
+27     9ddcf38  Release, PASS     +4.0      0         +4.5 FF     0         0      24,749 die
+28     9ddcf38  Whole sign-off    +4.0      0         +4.5 FF     0         0      24,749 die
 =====  =======  ================  ========  ========  ==========  ========  =====  ===========
 
 \* The flow's own timing, not sign-off's: for run 07 after its second
@@ -67,8 +69,11 @@ commit: SIGNOFF PASS, run 16's figures), ``23_clone_stops.rst`` (runs 23
 and 24: scan stitch stopped in a procedure's scope; the chain starts and
 the trunk clearance judged up to the ECO), ``25_trunk_stacks.rst`` (runs
 25 and 26: the clearance widened the spread; trunk buffers keep a via
-stack of each supply from their row's end instead). Run 14's DRC count holds
+stack of each supply from their row's end instead), ``27_release.rst``
+(release 1.2, SIGNOFF PASS, 76.4 mW; run 28, a second fresh clone of the
+same commit, with the same figures). Run 14's DRC count holds
 17,929 markers of the stock rules, which are not judged.
-``signoff.csv`` holds the figures of run 21, written by ``signoff run
---record`` on its build. Before, it held run 15's (release 1.1), and until
-run 15 run 09's, which runs 10 and 11 met within its 2%.
+``signoff.csv`` holds the figures of run 27 (release 1.2), written by
+``signoff run --record`` on its build. Before, it held run 21's, run 15's
+(release 1.1), and until run 15 run 09's, which runs 10 and 11 met within
+its 2%.
