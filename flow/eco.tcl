@@ -101,8 +101,10 @@ puts "eco: $mode: [llength $setup_ends] setup and [llength $hold_ends] hold endp
 
 # Note each cell's master, so that new and resized cells can be told apart
 set masters [dict create]
+set plain_masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set plain_masters [string map {"\\" ""} [$inst getName]] [[$inst getMaster] getName]
 }
 
 # Take out the fillers and track the nets that change
@@ -119,12 +121,48 @@ if {[llength $hold_ends] > 0} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }
 
+# Tell whether repair changed a cell in a pin's fan-in, back to the registers
+proc fanin_changed {pin masters} {
+    set pending [list [get_pins $pin]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending pin]
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set name [string map {"\\" ""} [get_full_name $inst]]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set master [get_property $inst ref_name]
+            if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
+                return 1
+            }
+            if {![regexp {^(SDF|DFF|DLL|DHL|ICG|fakeram)} $master]} {
+                lappend pending {*}[get_pins -of_objects $inst -filter "direction == input"]
+            }
+        }
+    }
+    return 0
+}
+
 # Buffer the hold endpoints that repair left
-# repair_timing can leave a few hold endpoints in each round (RSZ-0064). A buffer right
-# before the pin mends them, where the pin has setup slack to give.
+# repair_timing can leave a few hold endpoints in each round (RSZ-0064), and its own timing
+# after a change can read an endpoint well that the extracted timing reads under the floor
+# (run 27: +4.5 ps extracted, 10.0 ps in the repair's timing, twice). A buffer right before
+# the pin mends those it left untouched, where the pin has setup slack to give.
 set buffer_master [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set extra 0
-foreach pin [dict get [time_mode repaired] hold] {
+set left {}
+foreach pin $hold_ends {
+    if {![fanin_changed $pin $plain_masters]} {
+        lappend left $pin
+    }
+}
+if {[llength $left] > 0} {
+    puts "eco: $mode: [llength $left] hold endpoints with no change in their fan-in"
+}
+foreach pin [lsort -unique [concat $left [dict get [time_mode repaired] hold]]] {
     set setup [get_property [get_pins $pin] slack_max]
     if {$setup < 50} {
         puts [format "eco: %s: %s keeps its hold miss, only %.1f ps of setup slack" $mode $pin $setup]

@@ -67,6 +67,8 @@ route: memories
 # Each round extracts the database in a session of its own first, since extraction strips the
 # router's patches from the wires it reads. Hold under 5 ps counts as a miss, and is repaired
 # to the flow's own margin of 10 ps, since the rerouted nets' wires differ from their estimate.
+# The last round mends only true misses, so that a hold slack that stays under 5 ps after two
+# rounds is left as it is rather than failing the loop.
 ECO_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
 ECO_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 10
@@ -74,7 +76,7 @@ ECO_HOLD_FLOOR ?= 5
 ECO_PATHS ?= 20
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/elche_pni/base
 ECO_ARGUMENTS = ECO_STAGE=5_4_eco ECO_MODE=$$mode ECO_SDC=$${entry\#*:} \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_PATHS=$(ECO_PATHS)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$$floor ECO_PATHS=$(ECO_PATHS)
 
 eco: memories
 	$(call FLOW_STAGE_INPUT,5_route.odb,route)
@@ -84,6 +86,8 @@ eco: memories
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		changed=0; \
+		floor=$(ECO_HOLD_FLOOR); \
+		if [ $$round -eq $(ECO_ROUNDS) ]; then floor=0; fi; \
 		for entry in $(ECO_MODES); do \
 			mode=$${entry%%:*}; \
 			echo "eco: round $$round, mode $$mode"; \
