@@ -157,4 +157,8 @@ wrote ``runs/signoff.csv``::
 
     SIGNOFF PASS elche_pni: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``make check-withdrawn-final`` and the same script on the mapped netlist
+ran on run 28's build, whose netlists equal run 27's: 10 x 128x64 and
+4 x 256x32 each, no withdrawn shape.
+
 Not run here: ``make views-bad`` and ``make power-split`` on this build.
