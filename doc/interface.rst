@@ -190,8 +190,8 @@ read value for a read, the written value for a write, and 0 for an error.
 While a transfer is in flight the node accepts nothing, so the response to a
 request leaves before the next packet is taken.
 
-After the output register is emptied, ``ring_in_ready`` rises at the next
-edge, so the node takes at most one packet every two edges.
+``ring_in_ready`` is high again after the edge that empties the output
+register, so the node takes at most one packet every two edges.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ Registers
 Address  Name              Type  Reset         Fields
 =======  ================  ====  ============  =============================
 0x300    CTRL              RW    0             0: ENABLE
-0x301    STATUS            RC    0             0: UNDERFLOW (sticky),
+0x301    STATUS            WC    0             0: UNDERFLOW (sticky),
                                                1: RUNNING, 2: BUSY
 0x302    FREQ              RW    0             31:0 phase step per sample
 0x303    PHASE_START       RW    0             31:0 phase loaded by sync
@@ -295,11 +295,15 @@ Address  Name              Type  Reset         Fields
 0x309    BLOCK_CYCLES_MAX  RO    0             15:0 largest block length
 =======  ================  ====  ============  =============================
 
-Unused bits read as zero and ignore writes. A write to STATUS, whatever its
-data, clears UNDERFLOW and UNDERFLOW_COUNT. RUNNING is the Farrow's running
+Types: RW is read and write, RO is read only, and WC is a register whose
+read has no side effect and whose write, of any data, clears UNDERFLOW and
+UNDERFLOW_COUNT.
+
+Unused bits read as zero and ignore writes. RUNNING is the Farrow's running
 state: it is set at edge t + 1 by the first sample, sampled at t, that can
 use block 0, and cleared when ENABLE falls. BUSY reads 1 at an ACCESS edge e
-when some block has s <= e <= d.
+when some block has s <= e <= d. RUNNING and BUSY read 0 while ENABLE is
+clear.
 STEP values above 0x1000000 act as 0x1000000. UNDERFLOW_COUNT stops at
 0xFFFFFFFF. BLOCK_CYCLES_MAX is the largest value of (done edge - start edge
 + 1) over the blocks completed since reset.
@@ -458,11 +462,14 @@ state that a reset must clear.
 Event                   Effect
 ======================  ==================================================
 ``rst_n`` low           ``iq_out_valid`` low at once, and with it the
-                        output data; the core logic,
-                        registers, counters and tables' pending accesses
-                        are cleared; ``alive`` falls; the ring side ends a
-                        transfer in flight with an error; the memories keep
-                        their contents
+                        output data; ``alive`` falls; the core works
+                        normally for two more ``clk`` edges and holds its
+                        reset values from the third, with registers and
+                        counters cleared and no table access pending, so a
+                        table write can land up to the third ``clk`` edge
+                        after the fall; the ring side ends a transfer in
+                        flight with an error; the memories keep their
+                        contents
 ``ring_rst_n`` low      ``ring_in_ready`` and ``ring_out_valid`` low at
                         once; the node empties and drops its packet; the
                         core drops an access that still waits (a deferred
@@ -499,34 +506,53 @@ and until then it answers requests for this node with an error.
 Conflicts
 ---------
 
-==============================================  ===============================
-Requests that meet                              Outcome
-==============================================  ===============================
-Ring mask access during a stage-1 window        Waits for the first edge after
-                                                the window, then as usual
-Ring twiddle or sine access, ENABLE set         Error response at once
-Ring twiddle or sine access, ENABLE clear       Served at once
-Overlap-add write and Farrow read of the        The write goes first; the read
-phase buffer in one cycle                       is repeated at the next edge
-                                                and no output changes
-``sync`` in a gap                               Next accepted sample uses
-                                                PHASE_START and μ = 0
-``sync`` at a block boundary or before block 0  Same rule; the block schedule
-is usable                                       does not change
-FREQ, PHASE_START, STEP written while running    From samples sampled at w + 1
-MATRIX, DC written while running                From the k of `Register writes`_
-ENABLE written while running                    From samples sampled at w + 1;
-                                                earlier samples finish as they
-                                                were
-Data not ready for the Farrow (R below 10)      Underflow, position held
-Result beyond 16 bits                           Saturated
-Core reset during each phase of a transfer      Error response, or the correct
-                                                response if ack_sync was
-                                                already high; nothing lands
-                                                after the reset
-Ring reset during each phase of a transfer      No response; at most the
-                                                access already started lands
-==============================================  ===============================
++------------------------------------------------+----------------------------------+
+| Requests that meet                             | Outcome                          |
++================================================+==================================+
+| Ring mask access during a stage-1 window       | Waits for the first edge after   |
+|                                                | the window, then as usual        |
++------------------------------------------------+----------------------------------+
+| Ring twiddle or sine access, ENABLE set        | Error response at once           |
++------------------------------------------------+----------------------------------+
+| Ring twiddle or sine access, ENABLE clear      | Served at once                   |
++------------------------------------------------+----------------------------------+
+| Overlap-add write and Farrow read of the       | The write goes first; the read   |
+| phase buffer in one cycle                      | is repeated at the next edge     |
+|                                                | and no output changes            |
++------------------------------------------------+----------------------------------+
+| ``sync`` in a gap                              | Next accepted sample uses        |
+|                                                | PHASE_START and μ = 0            |
++------------------------------------------------+----------------------------------+
+| ``sync`` at a block boundary or before block 0 | Same rule; the block schedule    |
+| is usable                                      | does not change                  |
++------------------------------------------------+----------------------------------+
+| FREQ, PHASE_START, STEP written while running  | From samples sampled at w + 1    |
++------------------------------------------------+----------------------------------+
+| MATRIX, DC written while running               | From the k of `Register writes`_ |
++------------------------------------------------+----------------------------------+
+| ENABLE written while running                   | From samples sampled at w + 1;   |
+|                                                | earlier samples finish as they   |
+|                                                | were                             |
++------------------------------------------------+----------------------------------+
+| Data not ready for the Farrow (R below 10)     | Underflow, position held         |
++------------------------------------------------+----------------------------------+
+| Result beyond 16 bits                          | Saturated                        |
++------------------------------------------------+----------------------------------+
+| STATUS write landing at w, and the underflow   | The write wins: UNDERFLOW and    |
+| update at w from the sample at w - 1           | UNDERFLOW_COUNT read 0 after w   |
+|                                                | until the next underflow         |
++------------------------------------------------+----------------------------------+
+| Core reset during each phase of a transfer     | Error response, or the correct   |
+|                                                | response if ack_sync was         |
+|                                                | already high; nothing lands      |
+|                                                | after the third ``clk`` edge     |
+|                                                | after ``rst_n`` falls, and an    |
+|                                                | error response does not tell     |
+|                                                | whether a table write landed     |
++------------------------------------------------+----------------------------------+
+| Ring reset during each phase of a transfer     | No response; at most the         |
+|                                                | access already started lands     |
++------------------------------------------------+----------------------------------+
 
 Power grid feed points
 ----------------------
